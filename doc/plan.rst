@@ -140,14 +140,15 @@ unless the whole group is zero. The lower triangle is the conjugate of the
 upper one.
 
 **Filter.** ``acc[l][a] = sum over k of Ainv[l][k] * conj(H[a][k])`` (8
-terms), with ``Ainv[l][k]`` the stored mantissa for l <= k and its conjugate
-for l > k. ``W[l][a] = sat12(round(acc >> FILTER_SHIFT))``.
+terms), with ``Ainv[l][k]`` the stored mantissa for l <= k (the diagonal is taken as
+stored) and the conjugate of the stored ``Ainv[k][l]`` for l > k. ``W[l][a] = sat12(round(acc >> FILTER_SHIFT))``.
 
 **Data.** ``acc[l] = sum over a of W[l][a] * y[a]`` (4 terms).
 ``P[l] = sat16(round(acc >> DATA_SHIFT))``. The chain adds partials with
 16-bit saturation. The equalized value of layer l is
-``P[l] * 2^(E + FILTER_SHIFT + DATA_SHIFT - 33)`` in units of the samples'
-full scale, where E is the group exponent in ``eq_tuser``.
+``P[l] * 2^(E + FILTER_SHIFT + DATA_SHIFT - 11)`` in units of the samples'
+full scale, where E is the group exponent in ``eq_tuser``. In a chain of four
+nodes E comes out near -21.
 
 A shift of 0 takes the accumulator bits as they are, with no rounding. Both
 shifts default to 10. Every node of a chain must use the same shifts.
@@ -163,7 +164,7 @@ bits. ``fe_tuser[0]`` marks an estimate beat, ``fe_tuser[1]`` the first
 estimate beat of a slot (the slot mark). Other ``fe_tuser`` bits are ignored.
 Estimate beat b of a slot carries group ``b / 8`` and layer ``b mod 8``. Data
 beat t of a symbol carries tone t, of group ``t / 48``. ``fe_tlast`` marks the
-last beat of each symbol; the front end counts beats by the configuration and
+last beat of each symbol, the pilot symbol's last estimate beat included; the front end counts beats by the configuration and
 records a mismatch of ``fe_tlast`` in the status, without changing the count.
 
 Chain beats (128 bits)
@@ -184,6 +185,7 @@ Chain beats (128 bits)
 |             |        |                                    | mod 16        |
 +-------------+--------+------------------------------------+---------------+
 
+The exponent E is repeated on every beat of an inverse group.
 ``tuser[1:0]`` gives the packet kind (0 Gram, 1 inverse, 2 data, 3 never
 sent) and ``tuser[2]`` the error mark. ``tlast`` is set on the last beat of
 each packet. The tone number counts from 0 at the first tone of each symbol.
