@@ -1,0 +1,6 @@
+module OR2x2_ASAP7_75t_SL (Y, A, B);
+  output Y;
+  input A, B;
+
+  assign Y = A | B;
+endmodule
