@@ -265,3 +265,43 @@ def noise_for_snr(gram, snr_db):
     """Noise variance in units of 2^-22 for a mean per-layer diagonal over the SNR."""
     diag = np.mean([gram[e][0] for e, (i, j) in enumerate(ENTRY_INDEX) if i == j])
     return int(round(diag / 10 ** (snr_db / 10)))
+
+
+def accuracy_table(groups=200, seed=1):
+    """Median and worst relative Frobenius error against float64, per antenna count and SNR."""
+    rng = np.random.default_rng(seed)
+    rows = []
+    for antennas in (4, 16, 64):
+        for snr_db in (0, 10, 20, 30, 40):
+            errors = []
+            hits = 0
+            for _ in range(groups):
+                gram = random_gram(rng, antennas)
+                noise = noise_for_snr(gram, snr_db)
+                errors.append(relative_error(gram, noise, 0))
+                hits += int(solve_group(gram, noise, 0)[2])
+            rows.append((antennas, snr_db, float(np.median(errors)), float(np.max(errors)), hits))
+    return rows
+
+
+def singular_check(groups=200, seed=2):
+    """Single node without noise: every result must be finite, flagged and normalized."""
+    rng = np.random.default_rng(seed)
+    flagged = 0
+    normalized = 0
+    exponents = []
+    for _ in range(groups):
+        mantissas, exponent, floor_hit = solve_group(random_gram(rng, 4), 0, 0)
+        flagged += int(floor_hit)
+        peak = max(max(abs(m.real), abs(m.imag)) for m in mantissas)
+        normalized += int(1024 <= peak <= 2047)
+        exponents.append(exponent)
+    return flagged, normalized, min(exponents), max(exponents)
+
+
+if __name__ == "__main__":
+    print("antennas  SNR dB  median error  worst error  floor hits")
+    for antennas, snr_db, median, worst, hits in accuracy_table():
+        print(f"{antennas:8d}  {snr_db:6d}  {median:12.2e}  {worst:11.2e}  {hits:10d}")
+    flagged, normalized, low, high = singular_check()
+    print(f"singular: 200 groups, {flagged} flagged, {normalized} normalized, E from {low} to {high}")
