@@ -1,0 +1,372 @@
+Lyonnesse-DEQ floorplan
+=======================
+
+The block is a flat ASAP7 layout with 20 macros in two full-width rows and
+a middle band. Eight Gram macros form the north row and the estimate and
+weight stores the south row. The ninth Gram macro pairs with the solver's
+register file north-east of the centre, and the alignment buffer takes the
+east end of the middle band. The logic fills the bands between and around
+the rows. This note derives every size of the plan, so that the outline can
+be frozen at RTL freeze by changing two settings. The flow scripts are in
+``flow/`` and take all sizes from ``flow/config.tcl``.
+
+Macros
+------
+
+Every macro blocks M1 to M4 and has all its signal pins on its west edge
+(M4) in its own orientation. Mirrored about the y axis (``MY``, DEF ``FN``)
+the pins face east. We never mirror about the x axis, because that moves the
+M4 pins off their tracks.
+
++------------------------+-------+-----------------+-------------+-------------+
+| macro                  | count | size (um)       | area (um2)  | signal pins |
++========================+=======+=================+=============+=============+
+| ``fakeram_256x64``     | 17    | 16.72 x 42.0    | 11,938      | 139         |
++------------------------+-------+-----------------+-------------+-------------+
+| ``fakeram_256x128``    | 2     | 16.72 x 84.0    | 2,809       | 267         |
++------------------------+-------+-----------------+-------------+-------------+
+| ``fakeregfile_128x64`` | 1     | 8.36 x 33.6     | 281         | 210         |
++------------------------+-------+-----------------+-------------+-------------+
+| all                    | 20    |                 | 15,028      | 3,107       |
++------------------------+-------+-----------------+-------------+-------------+
+
+Of these pins, 1,678 are data inputs (clocks aside), each of which needs
+hold buffering at every corner.
+
+The floorplan script finds them by master and instance path, never by name
+lists or coordinates: ``u_gram_bank`` (9, sorted by index, the last one goes
+to the middle band), ``u_core`` ``u_est_store`` and ``u_weight_store`` (4
+each), ``u_align_buf`` (2) and ``u_solver`` (1). A count that differs stops
+the flow.
+
+Facing pairs
+------------
+
+Macros are placed in facing pairs: the west macro mirrored, so that its pins
+face east, and the east macro unmirrored, with a pin channel of 10 um between
+the pin edges. Pairs abut back to back, where there are no pins.
+
+- Pair of 256x64: 2 x 16.72 + 10 = 43.44 um.
+- Row of four pairs: 4 x 43.44 = 173.76 um.
+- Register-file pair: 16.72 + 10 + 8.36 = 35.08 um.
+- Alignment-buffer pair: 43.44 x 84.0 um.
+
+Each channel opens north and south into the logic that uses the pins. A
+channel carries up to 278 pins (two 256x64) on 42 um of M4, and routes
+leave it on M3 and M5 or climb over the macros on M5 to M7.
+
+Grid
+----
+
+Rows are 0.27 um high and sites 0.054 um wide. The M4 tracks have a pitch of
+0.048 um, so a macro sits with its pins on track only if its y origin is a
+multiple of 0.048 um from the die corner. Both hold on a grid of 2.16 um
+(8 rows, 45 tracks). The core starts 2.16 um inside the die, and every macro
+origin is a multiple of 2.16 um above it. The first macro of a row is on the
+site grid, and its neighbours follow at exact macro widths, which keeps every
+origin on the manufacturing grid (1 nm).
+
+Widths
+------
+
+The core is 205.09 um wide (3,798 sites).
+
++--------------------------+-------------+---------------------------------+
+| part, west to east       | width (um)  | holds                           |
++==========================+=============+=================================+
+| west band                | 15.66       | head-side chain port FIFOs      |
++--------------------------+-------------+---------------------------------+
+| macro rows               | 173.76      | four pairs each                 |
++--------------------------+-------------+---------------------------------+
+| east band                | 15.67       | tail-side chain port FIFOs      |
++--------------------------+-------------+---------------------------------+
+
+The rows are centred. In the middle band the register-file pair stands under
+the third Gram pair with its channel in line with that pair's channel
+(x = 102.54 to 137.62 um from the core's west edge), and the alignment buffer
+under the fourth pair (x = 145.98 to 189.42 um). The chain adder has the
+8.36 um between them and the area west of them, between the solver and the
+alignment buffer.
+
+Heights
+-------
+
+The core is 198.18 um high (734 rows). From south to north:
+
++--------------------------+-------------+---------------------------------+
+| part                     | height (um) | holds                           |
++==========================+=============+=================================+
+| south band               | 8.64        | front end (west), output (east) |
++--------------------------+-------------+---------------------------------+
+| store row                | 42.00       | estimates west, weights east    |
++--------------------------+-------------+---------------------------------+
+| middle band              | 96.24       | MAC array, chain adder, solver, |
+|                          |             | sequencer, two macro pairs      |
++--------------------------+-------------+---------------------------------+
+| Gram row                 | 42.00       | Gram bank 0 to 7                |
++--------------------------+-------------+---------------------------------+
+| north band               | 9.30        | AHB registers, clock and test   |
+|                          |             | ports                           |
++--------------------------+-------------+---------------------------------+
+
+The Gram row is put at the highest multiple of 2.16 um that leaves at least
+the 8.64 um north band, which rounds the band up to 9.30 um. The alignment
+buffer (84 um) is centred in the middle band on the 2.16 um grid, which
+leaves 5.52 um below it and 6.72 um above it for wires along the rows. The
+register-file pair hangs 12.0 um below the Gram row (10 um asked, rounded
+down to the grid), with the register file's top 1.92 um below the Gram
+macro's. Its centre lies at (120.1, 113.9) um against a core centre of
+(102.5, 99.1) um.
+
+The stack needs 8.64 + 42 + 84 + 42 + 8.64 = 185.3 um plus the two wiring
+gaps beside the alignment buffer, so 198 um leaves about 6 um for each gap.
+A lower core must shrink the bands or those gaps first.
+
+Outline
+-------
+
+The specification sizes the core at RTL freeze so that routed cells (clock,
+repair and hold buffers included), taps and macros fill 56% of it, with an
+aspect ratio of 1.3 at most:
+
+    core area = (macros + cells after routing + taps) / 0.56
+
+With 15,028 um2 of macros, 5,500 to 7,000 um2 of cells after synthesis, up to
+8,000 hold buffers at the macro inputs, and 76 um2 of taps, the estimate is
+about 40,500 um2, so 205 x 198 um. Both values are settings
+(``core_width`` and ``core_height``), rounded up to whole sites and rows.
+The row width (173.76 um) and the stack height (about 185 um) are the lower
+bounds. A wider core widens the side bands, and a taller one the bands and
+gaps of the middle band.
+
+Halos and blockages
+-------------------
+
++-----------------------------+-----------+-----------------------------------+
+| item                        | size (um) | purpose                           |
++=============================+===========+===================================+
+| row halo, vertical edges    | 2.16      | rows end at the pin keep-out      |
++-----------------------------+-----------+-----------------------------------+
+| row halo, horizontal edges  | 0.54      | two rows clear of the macro edge  |
++-----------------------------+-----------+-----------------------------------+
+| hard blockage at pin edges  | 2.16      | free access to the M4 pins        |
++-----------------------------+-----------+-----------------------------------+
+| soft blockage in a channel  | 5.68      | the rest of the channel, and      |
+|                             |           | 4.32 beyond each end (the mouths) |
++-----------------------------+-----------+-----------------------------------+
+
+The soft blockage keeps the placer's logic out of the channels and their
+mouths, so that the pins can escape, and leaves the rows there to the repair
+and hold buffers that the macro inputs need (about 50 ps each, at every
+corner). Taps and end caps are placed every 25 um and at both ends of every
+row piece, channel rows included.
+
+Pins
+----
+
++-------------+--------+-------+----------------------------------------------+
+| edge        | layer  | pins  | ports                                        |
++=============+========+=======+==============================================+
+| west        | M4     | 280   | ``up_*``, ``clk_up``, ``rst_up_n``           |
++-------------+--------+-------+----------------------------------------------+
+| east        | M4     | 280   | ``dn_*``, ``clk_dn``, ``rst_dn_n``           |
++-------------+--------+-------+----------------------------------------------+
+| south, west | M5     | 107   | ``fe_*``                                     |
+| half        |        |       |                                              |
++-------------+--------+-------+----------------------------------------------+
+| south, east | M5     | 75    | ``eq_*``                                     |
+| half        |        |       |                                              |
++-------------+--------+-------+----------------------------------------------+
+| north       | M5     | 133   | ``ahb_*``, ``hclk``, ``rst_ahb_n``,          |
+|             |        |       | ``clk_fast``, ``clk_slow``,                  |
+|             |        |       | ``clk_core_out``, ``rst_core_n``, test ports |
++-------------+--------+-------+----------------------------------------------+
+| supply      | M9     |       | ``VDD``, ``VSS`` along the M9 straps         |
++-------------+--------+-------+----------------------------------------------+
+
+Each group is spread evenly over its stretch of edge, 4 um clear of the
+corners, on the nearest free track. At the floorplan the pins go in name
+order. After the first placement they are ordered by the mean position of
+the cells that each pin connects, so that the spacing stays even and the
+order follows the logic.
+
+Power grid
+----------
+
++--------+----------------------------+-----------+---------+-----------------+
+| layer  | shape                      | width (um)| pitch   | joins           |
++========+============================+===========+=========+=================+
+| M1     | rails on the rows          | 0.018     | 0.27    | M5              |
++--------+----------------------------+-----------+---------+-----------------+
+| M5     | straps over the core       | 0.12      | 10.8    | M1, M8          |
++--------+----------------------------+-----------+---------+-----------------+
+| M5     | straps over each macro     | 0.12      | 2.16    | macro M4 pins,  |
+|        |                            |           |         | M6              |
++--------+----------------------------+-----------+---------+-----------------+
+| M6     | straps over each macro     | 0.288     | 4.32    | M5, M9          |
++--------+----------------------------+-----------+---------+-----------------+
+| M8     | mesh over the block        | 1.6       | 10.8    | M5, M9          |
++--------+----------------------------+-----------+---------+-----------------+
+| M9     | mesh over the block, pins  | 1.6       | 10.8    | M8, M6          |
++--------+----------------------------+-----------+---------+-----------------+
+
+Pitches count one VDD and one VSS strap. We add narrow M5 straps over the
+core, which the specification's grid does not list. The M8 straps run the
+full width, so a via stack from the rails straight to M9 would short every
+rail that lies under an M8 strap of the other net. The rails therefore
+climb to M5, and M5 to M8. The stacks through V6 (M5 to M8, M6 to M9) use a
+cut pitch of 0.078 um and M8 to M9 one of 0.114 um, for the kit's V6 and V8
+spacing. No design-rule check has judged these vias yet. The kit gives M8 and M9
+no resistance, so the flow sets the extraction rules' values (8.4e-3 and
+8.9e-3) for the grid checks.
+
+Clock mux
+---------
+
+After the first placement the clock mux's cells are fenced into an 8.64 um
+box at the centroid of the clk_core registers. Where the box would touch a
+macro or its keep-out it steps south of it, and it never enters the north
+band. The timing-driven placement keeps them in the box.
+
+Scan
+----
+
+Every ``DFFHQN`` flop outside the clock mux is rebuilt after the floorplan as
+the ``SDFH`` flop of the same drive and threshold voltage, under its old name,
+with SE on ``scan_en``. Flops with an asynchronous reset have no scan twin in
+the kit and stay out of the chains. ``SDFH`` has only QN, so each stage
+inverts: a pattern shifted through a chain of n flops comes out inverted
+when n is odd.
+
+After the first placement the scan flops are grouped by clock (clk_core,
+clk_up, clk_dn, hclk). Each clock gets one chain, and the rest are handed out
+one at a time to the clock whose longest chain is longest, which makes the
+block's longest chain as short as it can be. Within a clock the flops are
+walked in a serpentine over 10.8 um strips and the walk is cut into chains
+whose lengths differ by one at most. A chain that would end on a flop whose
+D comes from another clock's register (a synchronizer's first stage) swaps
+its last two flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``,
+which gets a buffer of its own. The order is written to
+``build/layout/scan_chains.txt``.
+
+Flow
+----
+
++--------------------+-----------------------------------------------------+
+| stage              | steps                                               |
++====================+=====================================================+
+| 1_floorplan        | netlist, constraints and check_setup, outline,      |
+|                    | macro rows, halos and blockages, pins               |
++--------------------+-----------------------------------------------------+
+| 2_grid             | taps and end caps, supply connections, power grid,  |
+|                    | supply and grid checks                              |
++--------------------+-----------------------------------------------------+
+| 3_scan_swap        | scan flops                                          |
++--------------------+-----------------------------------------------------+
+| 4_place_initial    | first global placement, pins by logic, clock mux    |
+|                    | fence                                               |
++--------------------+-----------------------------------------------------+
+| 5_scan_stitch      | 16 chains                                           |
++--------------------+-----------------------------------------------------+
+| 6_place_timing     | timing-driven global placement, detailed placement, |
+|                    | placement and grid checks, reports, outputs         |
++--------------------+-----------------------------------------------------+
+
+Each stage writes its database and a DEF into ``build/layout/``. The last
+writes ``lyonnesse_deq_placed.def`` for the early sign-off run and
+``lyonnesse_deq_placed.v`` for the equivalence check. The flow runs with 8
+threads. It stops on a constraint query that matches nothing, on any fault
+that check_setup reports (an unconstrained endpoint, a missing port delay, an
+unclocked register), on a macro outside the core, off the row grid, in
+another orientation or overlapping another, on an unconnected supply pin, on
+a break in the power grid, and on a failed check_placement. ``make layout``
+runs it, ``make layout-check`` runs the floorplan check below and
+``make layout-picture`` draws the placed block.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF with the kit's LEF and
+the flow's settings, and fails on any of these:
+
++--------------------------+---------------------------------------------------+
+| rule                     | holds when                                        |
++==========================+===================================================+
+| utilization              | cells, taps and macros fill at most 56% of the    |
+|                          | core, and the aspect ratio is 1.3 at most         |
++--------------------------+---------------------------------------------------+
+| keep-outs                | every instance is placed, no cell lies in a macro |
+|                          | halo or a hard blockage, every pin edge has its   |
+|                          | hard keep-out                                     |
++--------------------------+---------------------------------------------------+
+| pins                     | each port on its edge (and half) as in the table  |
+|                          | above, on M4 or M5, supply pins on M9             |
++--------------------------+---------------------------------------------------+
+| macros                   | counts per group, orientation N or FN, every pin  |
+|                          | edge faces a partner's across a clear 10 um       |
+|                          | channel, the rows, halves and middle band as      |
+|                          | above                                             |
++--------------------------+---------------------------------------------------+
+| clock mux                | its cells within one fence box, at most 30 um     |
+|                          | from the clk_core centroid, outside the north band|
++--------------------------+---------------------------------------------------+
+| scan                     | 16 chains from ``scan_in[i]`` to ``scan_out[i]``, |
+|                          | every scan flop in one, one clock a chain, lengths|
+|                          | within one a clock and the longest as short as it |
+|                          | can be, no mux flop, no synchronizer at an end    |
++--------------------------+---------------------------------------------------+
+| routing layers           | signal wires and pins on M1 to M7                 |
++--------------------------+---------------------------------------------------+
+
+It traces clocks back from each clock pin through buffers, inverters and
+clock gates to a port or the clock mux, and chains through buffers that
+placement adds. A file that it cannot read fails it.
+
+First runs
+----------
+
+Until the synthesized netlist existed, the flow ran on a stand-in netlist
+with the top level's ports, the 20 macros under their instance paths and
+28,600 cells. The first synthesized netlist (87,843 cells, 19,081 registers,
+12,300 um2 of cells) ran through as well, with the reset and forwarded-clock
+port delays that the constraints still lack added in a scratch file.
+
++---------------------------+-------------+-------------------+
+| stage (seconds, 8 threads)| stand-in    | first netlist     |
++===========================+=============+===================+
+| 1_floorplan               | 2.1         | 4.8               |
++---------------------------+-------------+-------------------+
+| 2_grid                    | 2.4         | 2.8               |
++---------------------------+-------------+-------------------+
+| 3_scan_swap               | 1.4         | 1.9               |
++---------------------------+-------------+-------------------+
+| 4_place_initial           | 4.2         | 8.2               |
++---------------------------+-------------+-------------------+
+| 5_scan_stitch             | 2.2         | 3.0               |
++---------------------------+-------------+-------------------+
+| 6_place_timing            | 15.6        | 33.7              |
++---------------------------+-------------+-------------------+
+| utilization after         | 50.3%       | 72.9%             |
+| placement                 |             |                   |
++---------------------------+-------------+-------------------+
+| scan flops, chains        | 8,222, 16   | 18,729, 16        |
++---------------------------+-------------+-------------------+
+| longest chain             | 576         | 1,261 (clk_up,    |
+|                           |             | clk_dn)           |
++---------------------------+-------------+-------------------+
+| clk_core worst setup slack|             | -10.7 ps          |
+| (ideal clocks)            |             |                   |
++---------------------------+-------------+-------------------+
+
+The first netlist has twice the cell area that the outline allows for, and
+fails the utilization rule at 72.9%. The check passes every other rule on
+both netlists. Either the logic shrinks towards the estimate or the outline
+grows. With the 14,400 um2 of cells placed (scan flops and placement repair
+included), about 1,000 um2 of hold buffers, the taps and the macros, 56%
+needs about 54,000 um2 (235 x 230 um), which the rows and stack above fit
+with wider bands.
+
+The chain ports' flops (1,261 a port) each take a whole chain, because a
+chain keeps to one clock, so they set the longest chain. The 342 flops with
+an asynchronous reset (the AHB registers among them) have no scan twin and
+stay out of the chains.

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] load.tcl]
+read_db [file join $out_dir 1_floorplan.odb]
+
+# TAPS AND END CAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Full-width M8 straps would short any via stack from the rails to M9, so the
+# rails climb to narrow M5 straps and those to the M8 and M9 mesh.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width [lindex $core_strap_m5 0] \
+  -pitch [lindex $core_strap_m5 1] -offset [lindex $core_strap_m5 2]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset \
+  -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width [lindex $macro_strap_m5 0] \
+  -pitch [lindex $macro_strap_m5 1] -offset [lindex $macro_strap_m5 2]
+add_pdn_stripe -grid macros -layer M6 -width [lindex $macro_strap_m6 0] \
+  -pitch [lindex $macro_strap_m6 1] -offset [lindex $macro_strap_m6 2]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch 0.078
+pdngen
+
+# SUPPLY CHECKS
+check_supplies
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage 2_grid

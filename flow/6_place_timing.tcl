@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] load.tcl]
+read_db [file join $out_dir 5_scan_stitch.odb]
+read_constraints $sdc_files
+load_timing
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+set reports [file join $out_dir reports]
+estimate_parasitics -placement
+report_design_area > [file join $reports placed_area.rpt]
+report_cell_usage > [file join $reports placed_cells.rpt]
+report_tns > [file join $reports placed_timing.rpt]
+report_wns >> [file join $reports placed_timing.rpt]
+report_worst_slack -max >> [file join $reports placed_timing.rpt]
+report_worst_slack -min >> [file join $reports placed_timing.rpt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> [file join $reports placed_timing.rpt]
+
+# OUTPUTS
+save_stage ${design}_placed
+write_verilog -remove_cells [list $tap_cell] [file join $out_dir ${design}_placed.v]

@@ -1,0 +1,58 @@
+# DESIGN
+set design lyonnesse_deq
+set platform $::env(FLOW_HOME)/platforms/asap7
+set netlist $::env(LAYOUT_INPUT)
+set sdc_files $::env(LAYOUT_SDC)
+set out_dir $::env(LAYOUT_DIR)
+set thread_count 8
+
+# LIBRARIES
+set vt_flavors {RVT LVT SLVT}
+set corner SS
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+
+# FLOORPLAN
+# The outline is frozen at RTL freeze from the first routed pass. Until then
+# it follows the area estimate of the floorplan document.
+set core_width 205.0
+set core_height 198.0
+set core_margin 2.16
+set site asap7sc7p5t
+set macro_grid 2.16                     ;# row height and M4 pitch in step
+set band_north 8.64
+set band_south 8.64
+set channel 10.0                        ;# between facing pin edges
+set pair_gap 10.0                       ;# Gram row to the solver pair
+set solver_pair_column 2                ;# row pair above the solver pair
+set row_halo {2.16 0.54}                ;# rows end at the pin keep-out
+set pin_keepout 2.16                    ;# hard blockage at pin edges
+set mouth 4.32                          ;# soft blockage beyond a channel's ends
+
+# PINS
+set pin_layer_h M4
+set pin_layer_v M5
+set pin_corner_keepout 4.0
+
+# TAPS AND GRID
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set mesh_width 1.6
+set mesh_pitch 10.8
+set mesh_offset 5.4
+set core_strap_m5 {0.12 10.8 2.7}       ;# width pitch offset
+set macro_strap_m5 {0.12 2.16 1.08}
+set macro_strap_m6 {0.288 4.32 2.16}
+
+# PLACEMENT
+set place_density 0.62
+set clock_mux_path u_clk_mux
+set clock_mux_region 8.64              ;# side of the box at the sink centroid
+
+# SCAN
+set scan_chains 16
+set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude [list $clock_mux_path]
+set scan_clocks {clk_core clk_up clk_dn hclk}
+set scan_strip 10.8
+set scan_out_buffer BUFx2_ASAP7_75t_R
