@@ -207,7 +207,7 @@ module deq_solver
     .bank_req      (out_req),
     .bank_addr     (out_addr),
     .bank_wdata    (out_wdata),
-    .bank_gnt      (gram_gnt & out_req),
+    .bank_gnt      (gram_gnt & out_present),
     .inverse_valid (out_valid),
     .inverse_ready (inverse_ready),
     .inverse_data  (inverse_data),
@@ -216,25 +216,42 @@ module deq_solver
   );
 
   // PORT SHARING
-  // Output writes take a macro before the load reads of the next group.
+  // Output writes take a macro before the load reads of the next group, except where a load read
+  // was refused in the cycle before: a refused request must stay on the port until it is granted.
+  logic [GRAM_BANKS-1:0] out_present;
+  logic                  load_present;
+  logic                  load_waiting;
+
   always_comb begin
     rf_ren = elim_busy ? elim_ren : out_ren;
     rf_raddr = elim_busy ? elim_raddr : out_raddr;
     rf_wen = elim_busy ? elim_wen : load_wen;
     rf_waddr = elim_busy ? elim_waddr : load_waddr;
     rf_wdata = elim_busy ? elim_wdata : load_wdata;
-    load_gnt = load_req && gram_gnt[load_macro] && !out_req[load_macro];
+    for (int m = 0; m < GRAM_BANKS; m++) begin
+      out_present[m] = out_req[m] && !(load_waiting && load_macro == 4'(m));
+    end
+    load_present = load_req && !out_present[load_macro];
+    load_gnt = load_present && gram_gnt[load_macro];
     load_rdata = '0;
     for (int m = 0; m < GRAM_BANKS; m++) begin
-      gram_req[m] = active && (out_req[m] || (load_req && load_macro == 4'(m)));
-      gram_we[m] = out_req[m];
-      gram_addr[m] = out_req[m] ? out_addr[m] : load_addr;
+      gram_req[m] = active && (out_present[m] || (load_present && load_macro == 4'(m)));
+      gram_we[m] = out_present[m];
+      gram_addr[m] = out_present[m] ? out_addr[m] : load_addr;
       gram_wdata[m] = out_wdata[m];
       if (gram_rvalid[m]) begin
         load_rdata = load_rdata | gram_rdata[m];
       end
     end
     inverse_valid = out_valid && send;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      load_waiting <= 1'b0;
+    end else begin
+      load_waiting <= load_present && !gram_gnt[load_macro];
+    end
   end
 
   // GROUP SEQUENCE

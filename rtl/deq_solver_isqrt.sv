@@ -11,11 +11,12 @@ module deq_solver_isqrt (
   output logic [2:0]         result_index,
   output logic [17:0]        y,           // Q1.16
   output logic [3:0]         s,           // 1/sqrt(pivot) = y * 2^(s-16), held until the next result
-  output logic               clamp_event  // one cycle, with start
+  output logic               clamp_event  // one cycle, two cycles after start
 );
 
   typedef enum logic [2:0] {
     IDLE,
+    CLAMP,
     NORM,
     SEED,
     WAIT1,
@@ -25,6 +26,7 @@ module deq_solver_isqrt (
   } state_t;
 
   state_t             state;
+  logic signed [31:0] sample;
   logic [29:0]        level;
   logic [29:0]        mant;
   logic [17:0]        m18;
@@ -34,28 +36,40 @@ module deq_solver_isqrt (
   logic               second;
   logic signed [17:0] mul_a;
   logic signed [17:0] mul_b;
+  logic [35:0]        mul_sum;
+  logic [35:0]        mul_carry;
   logic signed [35:0] product;
   logic signed [35:0] correction;
 
+  logic [35:0]        tree_sum;
+  logic [35:0]        tree_carry;
+
   deq_solver_mul18 u_mul (
-    .clk (clk),
-    .a   (mul_a),
-    .b   (mul_b),
-    .p   (product)
+    .a     (mul_a),
+    .b     (mul_b),
+    .sum   (tree_sum),
+    .carry (tree_carry)
   );
+
+  // The product takes two stages, the adder tree and the final add
+  always_ff @(posedge clk) begin
+    mul_sum <= tree_sum;
+    mul_carry <= tree_carry;
+    product <= mul_sum + mul_carry;
+  end
 
   // CLAMP
   logic        below;
   logic [29:0] clamped;
 
   always_comb begin
-    below = pivot < $signed({2'b00, floor_level});
+    below = sample < $signed({2'b00, floor_level});
     if (below) begin
       clamped = floor_level;
-    end else if (pivot > 32'sh3fff_ffff) begin
+    end else if (sample > 32'sh3fff_ffff) begin
       clamped = 30'h3fff_ffff;
     end else begin
-      clamped = pivot[29:0];
+      clamped = sample[29:0];
     end
   end
 
@@ -128,13 +142,70 @@ module deq_solver_isqrt (
     endcase
   endfunction
 
+  // The first square of the seed comes from a table, which saves one multiplier pass
+  function automatic logic [17:0] square(input logic [5:0] position);
+    case (position)
+      6'd16: square = 18'd127101;
+      6'd17: square = 18'd119838;
+      6'd18: square = 18'd113359;
+      6'd19: square = 18'd107547;
+      6'd20: square = 18'd102300;
+      6'd21: square = 18'd97542;
+      6'd22: square = 18'd93207;
+      6'd23: square = 18'd89240;
+      6'd24: square = 18'd85598;
+      6'd25: square = 18'd82240;
+      6'd26: square = 18'd79138;
+      6'd27: square = 18'd76260;
+      6'd28: square = 18'd73584;
+      6'd29: square = 18'd71090;
+      6'd30: square = 18'd68760;
+      6'd31: square = 18'd66577;
+      6'd32: square = 18'd64527;
+      6'd33: square = 18'd62601;
+      6'd34: square = 18'd60787;
+      6'd35: square = 18'd59075;
+      6'd36: square = 18'd57457;
+      6'd37: square = 18'd55924;
+      6'd38: square = 18'd54472;
+      6'd39: square = 18'd53092;
+      6'd40: square = 18'd51782;
+      6'd41: square = 18'd50533;
+      6'd42: square = 18'd49345;
+      6'd43: square = 18'd48210;
+      6'd44: square = 18'd47127;
+      6'd45: square = 18'd46092;
+      6'd46: square = 18'd45100;
+      6'd47: square = 18'd44151;
+      6'd48: square = 18'd43240;
+      6'd49: square = 18'd42367;
+      6'd50: square = 18'd41528;
+      6'd51: square = 18'd40722;
+      6'd52: square = 18'd39946;
+      6'd53: square = 18'd39199;
+      6'd54: square = 18'd38480;
+      6'd55: square = 18'd37787;
+      6'd56: square = 18'd37117;
+      6'd57: square = 18'd36472;
+      6'd58: square = 18'd35849;
+      6'd59: square = 18'd35246;
+      6'd60: square = 18'd34664;
+      6'd61: square = 18'd34100;
+      6'd62: square = 18'd33555;
+      6'd63: square = 18'd33027;
+      default: square = 18'd0;
+    endcase
+  endfunction
+
   // NEWTON STEP ARITHMETIC
+  logic [16:0] mant_round;
   logic [34:0] u_round;
   logic [17:0] u18;
   logic signed [36:0] error_round;
   logic signed [17:0] e18;
 
   always_comb begin
+    mant_round = mant[29:13] + 17'(mant[12]);
     u_round = 35'(product) + 35'd65536;
     u18 = (u_round[34:17] > 18'd131071) ? 18'd131071 : u_round[34:17];
     error_round = 37'sd4294968320 - 37'(product);
@@ -163,12 +234,16 @@ module deq_solver_isqrt (
       case (state)
         IDLE: begin
           if (start) begin
-            level <= clamped;
-            clamp_event <= below;
+            sample <= pivot;
             result_index <= index;
             result_valid <= 1'b0;
-            state <= NORM;
+            state <= CLAMP;
           end
+        end
+        CLAMP: begin
+          level <= clamped;
+          clamp_event <= below;
+          state <= NORM;
         end
         NORM: begin
           mant <= level << even_shift;
@@ -177,10 +252,10 @@ module deq_solver_isqrt (
         end
         SEED: begin
           estimate <= seed(mant[29:24]);
-          m18 <= (mant[29:13] + 17'(mant[12]) == 17'd0) ? 18'd131071 : 18'(mant[29:13] + 17'(mant[12]));
-          mul_a <= seed(mant[29:24]);
-          mul_b <= seed(mant[29:24]);
-          op <= 2'd0;
+          m18 <= (mant_round == 17'd0) ? 18'd131071 : 18'(mant_round);
+          mul_a <= (mant_round == 17'd0) ? 18'sd131071 : 18'(mant_round);
+          mul_b <= square(mant[29:24]);
+          op <= 2'd1;
           second <= 1'b0;
           state <= WAIT1;
         end

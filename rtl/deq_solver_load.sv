@@ -106,14 +106,23 @@ module deq_solver_load (
     end
   endfunction
 
-  // Round half up for a right shift of one, exact left shift otherwise
-  function automatic logic signed [31:0] apply_scale(input logic signed [32:0] x, input logic signed [5:0] shift);
-    logic signed [63:0] wide;
-    wide = 64'(x);
+  // Round half up for a right shift of one, saturating left shift otherwise. The range check takes
+  // the bits that a left shift moves out, from a mask of the static scale.
+  function automatic logic signed [31:0] apply_scale(input logic signed [32:0] x, input logic signed [5:0] shift,
+                                                     input logic [4:0] left, input logic [32:0] moved);
+    logic signed [33:0] halved;
+    logic [32:0]        shifted;
     if (shift > 6'sd0) begin
-      return sat32((wide + 64'sd1) >>> 1);
+      halved = (34'(x) + 34'sd1) >>> 1;
+      return (halved > 34'sh7fff_ffff) ? 32'sh7fff_ffff : halved[31:0];
+    end
+    shifted = x << left;
+    if (!x[32] && |(x & moved)) begin
+      return 32'sh7fff_ffff;
+    end else if (x[32] && !(&(x | ~moved))) begin
+      return 32'sh8000_0000;
     end else begin
-      return sat32(wide <<< (-shift));
+      return shifted[31:0];
     end
   endfunction
 
@@ -142,27 +151,31 @@ module deq_solver_load (
   end
 
   // RETURN TAGS
-  logic [2:0] tag_valid;
-  logic [2:0] tag_scan;
-  logic [5:0] tag_entry [3];
+  logic [3:0] tag_valid;
+  logic [3:0] tag_scan;
+  logic [5:0] tag_entry [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[1:0], bank_req && bank_gnt};
+      tag_valid <= {tag_valid[2:0], bank_req && bank_gnt};
     end
-    tag_scan <= {tag_scan[1:0], scanning};
+    tag_scan <= {tag_scan[2:0], scanning};
     tag_entry[0] <= request_entry;
     tag_entry[1] <= tag_entry[0];
     tag_entry[2] <= tag_entry[1];
+    tag_entry[3] <= tag_entry[2];
   end
 
   // DIAGONAL WITH NOISE
+  // The returned word is registered after the noise add and the negation, before the scale shift.
   logic signed [31:0] return_re;
   logic signed [31:0] return_im;
   logic signed [31:0] diag_value;
   logic signed [31:0] diag_max;
+  logic signed [32:0] fill_re;
+  logic signed [32:0] fill_im;
 
   always_comb begin
     return_re = bank_rdata[31:0];
@@ -170,10 +183,19 @@ module deq_solver_load (
     diag_value = sat32(64'(return_re) + 64'({32'd0, noise_var}));
   end
 
+  always_ff @(posedge clk) begin
+    fill_re <= (is_diag(tag_entry[2]) || tag_scan[2]) ? 33'(diag_value) : 33'(return_re);
+    fill_im <= -33'(return_im);
+  end
+
   // BLOCK EXPONENT
+  logic signed [5:0]  scan_scale;
+  logic [29:0]        scan_floor;
   logic [5:0]         max_length;
   logic signed [5:0]  scale_next;
-  logic [63:0]        floor_scaled;
+  logic [31:0]        floor_high;
+  logic [32:0]        floor_half;
+  logic [29:0]        floor_shifted;
 
   always_comb begin
     max_length = 6'd1;
@@ -183,15 +205,15 @@ module deq_solver_load (
       end
     end
     scale_next = $signed(max_length) - 6'sd30;
-    if (scale_next > 6'sd0) begin
-      floor_scaled = (64'(pivot_floor) + 64'd1) >> 1;
-    end else begin
-      floor_scaled = 64'(pivot_floor) << (-scale_next);
-    end
   end
 
-  logic signed [5:0] scan_scale;
-  logic [29:0]       scan_floor;
+  // Bits that a left shift by -scale moves out of 32 and 30 bits
+  always_comb begin
+    floor_high = {32{1'b1}} << (6'd30 + 6'(scan_scale));
+    floor_half = (33'(pivot_floor) + 33'd1) >> 1;
+    floor_shifted = pivot_floor[29:0] << 5'(-scan_scale);
+  end
+
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -225,25 +247,29 @@ module deq_solver_load (
             fill_count <= fill_count + 6'd1;
           end
         end
-        if (tag_valid[2] && tag_scan[2]) begin
+        if (tag_valid[3] && tag_scan[3]) begin
           scan_back <= scan_back + 6'd1;
-          if (diag_value > diag_max) begin
-            diag_max <= diag_value;
+          if ($signed(fill_re[31:0]) > diag_max) begin
+            diag_max <= fill_re[31:0];
           end
         end
-        if (tag_valid[2] && !tag_scan[2]) begin
+        if (tag_valid[3] && !tag_scan[3]) begin
           fill_back <= fill_back + 6'd1;
         end
         if (scanning && scan_back == 6'd8) begin
           scanning <= 1'b0;
           scan_done <= 1'b1;
           scan_scale <= scale_next;
+        end
+        if (scan_done) begin
           if (pivot_floor == 32'd0) begin
             scan_floor <= 30'd1;
-          end else if (floor_scaled > 64'h3fff_ffff) begin
+          end else if (scan_scale > 6'sd0) begin
+            scan_floor <= (floor_half > 33'h3fff_ffff) ? 30'h3fff_ffff : floor_half[29:0];
+          end else if (|(pivot_floor & floor_high)) begin
             scan_floor <= 30'h3fff_ffff;
           end else begin
-            scan_floor <= floor_scaled[29:0];
+            scan_floor <= floor_shifted;
           end
         end
         if (filling && fill_back == 6'd36) begin
@@ -258,12 +284,22 @@ module deq_solver_load (
   assign fill_busy = filling;
 
   // SCALED WRITE
-  logic signed [32:0] fill_re;
-  logic signed [32:0] fill_im;
+  // The scale is static through a fill. Its shift and range mask are registered once for each
+  // component, to keep the fan-out of the shifter controls low.
+  logic signed [5:0] scale_re;
+  logic signed [5:0] scale_im;
+  logic [4:0]        left_re;
+  logic [4:0]        left_im;
+  logic [32:0]       moved_re;
+  logic [32:0]       moved_im;
 
-  always_comb begin
-    fill_re = is_diag(tag_entry[2]) ? 33'(diag_value) : 33'(return_re);
-    fill_im = -33'(return_im);
+  always_ff @(posedge clk) begin
+    scale_re <= scale;
+    scale_im <= scale;
+    left_re <= 5'(-scale);
+    left_im <= 5'(-scale);
+    moved_re <= {33{1'b1}} << (6'd31 + 6'(scale));
+    moved_im <= {33{1'b1}} << (6'd31 + 6'(scale));
   end
 
   always_ff @(posedge clk) begin
@@ -271,12 +307,12 @@ module deq_solver_load (
       rf_wen <= 1'b0;
       pivot_start <= 1'b0;
     end else begin
-      rf_wen <= tag_valid[2] && !tag_scan[2];
-      pivot_start <= tag_valid[2] && !tag_scan[2] && tag_entry[2] == 6'd0;
+      rf_wen <= tag_valid[3] && !tag_scan[3];
+      pivot_start <= tag_valid[3] && !tag_scan[3] && tag_entry[3] == 6'd0;
     end
-    rf_waddr <= {region_reg, entry_slot(tag_entry[2])};
-    rf_wdata <= {apply_scale(fill_im, scale), apply_scale(fill_re, scale)};
-    pivot_value <= apply_scale(fill_re, scale);
+    rf_waddr <= {region_reg, entry_slot(tag_entry[3])};
+    rf_wdata <= {apply_scale(fill_im, scale_im, left_im, moved_im), apply_scale(fill_re, scale_re, left_re, moved_re)};
+    pivot_value <= apply_scale(fill_re, scale_re, left_re, moved_re);
   end
 
 endmodule

@@ -96,7 +96,8 @@ module deq_solver_out (
 
   logic              region_reg;
   logic [5:0]        group_reg;
-  logic signed [6:0] shift_reg;
+  logic signed [6:0] shift_re;          // one copy for each component, for fan-out
+  logic signed [6:0] shift_im;
   logic [7:0]        exponent_reg;
   logic [5:0]        read_entry;
   logic [1:0]        full;
@@ -174,7 +175,8 @@ module deq_solver_out (
         busy <= 1'b1;
         region_reg <= region;
         group_reg <= group;
-        shift_reg <= shift;
+        shift_re <= shift;
+        shift_im <= shift;
         exponent_reg <= exponent;
         read_entry <= '0;
         send_beat <= '0;
@@ -187,7 +189,7 @@ module deq_solver_out (
         end
         if (tag_valid[1]) begin
           beat_entry[tag_entry[1][2]][tag_entry[1][1:0]] <=
-            {mantissa(rf_rdata[63:32], shift_reg), mantissa(rf_rdata[31:0], shift_reg)};
+            {mantissa(rf_rdata[63:32], shift_im), mantissa(rf_rdata[31:0], shift_re)};
           if (tag_entry[1][1:0] == 2'd3 || tag_entry[1] == 6'd35) begin
             full[tag_entry[1][2]] <= 1'b1;
           end
