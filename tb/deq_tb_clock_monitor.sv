@@ -1,0 +1,88 @@
+`timescale 1ns/1ps
+// Measures the phases of the forwarded core clock and tells which source each rising edge came from.
+module deq_tb_clock_monitor (
+  input logic clk_core_out,
+  input logic clk_fast,
+  input logic clk_slow
+);
+
+  localparam int SOURCE_SLOW = 0;
+  localparam int SOURCE_FAST = 1;
+  localparam int SOURCE_UNKNOWN = 2;
+
+  realtime shortest_allowed;   // set by the bench from the source periods
+  realtime shortest_high;
+  realtime shortest_low;
+  realtime last_rise;
+  realtime last_fall;
+  realtime fast_rise;
+  realtime slow_rise;
+  int      last_source;
+  longint  rises;
+  int      errors;
+  bit      started;
+
+  initial begin
+    shortest_allowed = 0.5;
+    shortest_high = 1.0e9;
+    shortest_low = 1.0e9;
+    last_rise = 0;
+    last_fall = 0;
+    fast_rise = -1;
+    slow_rise = -1;
+    last_source = SOURCE_UNKNOWN;
+    rises = 0;
+    errors = 0;
+    started = 0;
+  end
+
+  task automatic fail(input string text);
+    errors = errors + 1;
+    if (errors <= 20)
+      $display("BENCH FAIL: clk_core_out at %0.3f ns: %s", $realtime, text);
+  endtask
+
+  always @(posedge clk_fast)
+    fast_rise = $realtime;
+
+  always @(posedge clk_slow)
+    slow_rise = $realtime;
+
+  // PHASES
+  always @(posedge clk_core_out) begin
+    realtime low;
+    low = $realtime - last_fall;
+    if (started && low < shortest_low)
+      shortest_low = low;
+    if (started && low < shortest_allowed)
+      fail($sformatf("low phase of %0.3f ns", low));
+    last_rise = $realtime;
+    rises = rises + 1;
+  end
+
+  always @(negedge clk_core_out) begin
+    realtime high;
+    high = $realtime - last_rise;
+    if (rises > 0 && high < shortest_high)
+      shortest_high = high;
+    if (rises > 0 && high < shortest_allowed)
+      fail($sformatf("high phase of %0.3f ns", high));
+    last_fall = $realtime;
+    started = 1;
+  end
+
+  // SOURCE OF EACH RISING EDGE
+  // The check waits 1 ps so that both source monitors of the same time step have run.
+  always @(posedge clk_core_out) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #0.001;
+    if (fast_rise == edge_time)
+      last_source = SOURCE_FAST;
+    else if (slow_rise == edge_time)
+      last_source = SOURCE_SLOW;
+    else
+      last_source = SOURCE_UNKNOWN;
+  end
+
+endmodule
