@@ -108,7 +108,10 @@
       "+test=deep",
       "+test=singular",
       "+test=ahb",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=switch +seed=2",
+      "+test=resets +seed=3",
+      "+test=backpressure +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

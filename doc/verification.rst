@@ -1,0 +1,284 @@
+Lyonnesse-DEQ verification plan
+================================
+
+The top-level testbench ``lyonnesse_deq_tb`` checks the node from its ports
+alone. It never looks inside the design, uses no DPI and writes no files, so
+the same bench runs on the RTL and on every netlist. We wrote it from the
+specification and the interface specification, and it stands in for the rest
+of the chain: the upstream and downstream neighbours, the radio front end, the
+output sink and the AHB master.
+
+Every run ends with ``BENCH PASS`` when all its checks passed and with
+``BENCH FAIL`` and an ``$error`` otherwise. Failures are counted as they occur
+and reported together at the end, so one run shows every mismatch it found.
+
+Bench structure
+---------------
+
++-------------------------------+----------------------------------------------------------+
+| module                        | job                                                      |
++===============================+==========================================================+
+| ``lyonnesse_deq_tb``          | clocks, resets, the runs, the model of the rest of the   |
+|                               | chain, the reset rules of every port, the figures        |
++-------------------------------+----------------------------------------------------------+
+| ``deq_tb_axis_source``        | plays a vector file on ``fe_``, ``up_rx_`` or ``dn_rx_``,|
+|                               | with random idle cycles when a run asks for them         |
++-------------------------------+----------------------------------------------------------+
+| ``deq_tb_axis_sink``          | takes ``dn_tx_``, ``up_tx_`` or ``eq_`` with random      |
+|                               | ``tready``, checks the stream rules, compares every beat |
+|                               | with the expected file                                   |
++-------------------------------+----------------------------------------------------------+
+| ``deq_tb_ahb_master``         | AHB-Lite transfers, back to back when asked, and the     |
+|                               | slave's response rules                                   |
++-------------------------------+----------------------------------------------------------+
+| ``deq_tb_clock_monitor``      | high and low phases of ``clk_core_out``, and the source  |
+|                               | clock of each rising edge                                |
++-------------------------------+----------------------------------------------------------+
+
+Clocks run at the periods of the specification (clk_fast 1.0 ns, clk_slow
+2.0345 ns, clk_up and clk_dn 2.56 ns, hclk 4.0 ns), each from a random phase
+that ``+seed=N`` sets. ``+period_ns=X`` sets the clk_fast period. A stopped
+clock is held low and restarts at a random phase. The ``fe_`` and ``eq_``
+ports are driven and sampled on ``clk_core_out``, the chain ports on their
+link clocks. Inputs change 50 ps after the clock edge, which keeps the bench
+clear of races with the design's flops in zero-delay simulation.
+
+Vectors
+-------
+
+The reference model writes one folder a case in ``tests/cases``. The bench
+reads the configuration (role, groups, symbols, noise variance, pivot floor,
+shifts, beat counts, slots, clock source and the expected pivot-floor event),
+plays ``fe.hex``, ``up_rx.hex`` and ``dn_rx.hex``, and compares ``dn_tx``,
+``up_tx`` and ``eq`` beats in order with the expected files, every bit of
+``tdata``, ``tuser`` and ``tlast``. A case can be played several times in one
+run. Each copy is then a further slot with the same expected output, because
+nothing in the node carries over from one slot to the next.
+
+The node is configured through AHB before each case: ROLE to SHIFTS, then
+COMMIT, which must read 0 again within 2 us. When the case asks for the fast
+clock, CLK_SWITCH is written and STATUS.CLK_SOURCE polled.
+
+Model of the chain
+~~~~~~~~~~~~~~~~~~
+
+The neighbours are not free-running sources, because a real chain orders the
+traffic:
+
+- An upstream data tone is offered a fixed lead after the node took the
+  samples of the same tone on ``fe_``. The lead is 8 tone periods (64 core
+  cycles), so the local partial is always ready and the add waits for the
+  upstream beat only. The head starts its data last, so in a real chain
+  upstream data also arrives after the local data.
+- A returned inverse group is offered on ``dn_rx`` only after the node has
+  sent the Gram group of the same number on ``dn_tx``.
+- Multi-slot runs open the streams one slot at a time, so the bench can act
+  in the gap between slots.
+- Upstream Gram groups are offered at once. The node holds them until its
+  own group is complete.
+
+Checks in every run
+-------------------
+
+- Stream rules on ``dn_tx``, ``up_tx`` and ``eq``: ``tvalid`` is never
+  withdrawn before the handshake and ``tdata``, ``tuser`` and ``tlast`` stay
+  stable while ``tvalid`` is high and ``tready`` low. A port is exempt only
+  while its own reset is asserted (``rst_dn_n``, ``rst_up_n``, ``rst_core_n``
+  for ``eq``), so a core reset must not disturb ``dn_tx`` or ``up_tx``.
+- No unknown bit in a valid beat.
+- A port whose logic is in reset holds ``tready`` low and offers no beat, at
+  every edge of its clock while its reset input is low, from the second edge
+  after the reset asserts (logic that resets synchronously clears on the
+  first): ``fe_tready`` and
+  ``eq_tvalid`` under ``rst_core_n``, ``up_rx_tready`` and ``up_tx_tvalid``
+  under ``rst_up_n``, ``dn_rx_tready`` and ``dn_tx_tvalid`` under
+  ``rst_dn_n``.
+- AHB-Lite slave rules: OKAY responses have no wait state, an ERROR takes two
+  cycles with HREADYOUT low in the first, and in reset HREADYOUT is high and
+  HRESP low.
+- Every high and low phase of ``clk_core_out`` is at least half the shorter
+  source period (500 ps with clk_fast at 1.0 ns).
+- After each case: SLOTS counts the slots, STATUS reports the core idle, and
+  EVENTS shows PIVOT_FLOOR as the case expects and no TONE_MISSING or
+  FRAMING.
+- A watchdog ends the run with ``BENCH FAIL`` after 100 us of simulated time,
+  and every wait for a slot gives up after 90 us with the beat counts.
+
+Runs
+----
+
++------------------+---------------------+----------------------------------------------+-----------------------+
+| run              | cases               | drives and checks                            | covers                |
++==================+=====================+==============================================+=======================+
+| ``workload``     | workload_middle,    | One slot as a middle node, then one as tail, | M6, R10 (1 slot,      |
+|                  | workload_tail       | in fast mode, no gaps, no backpressure.      | free-running counts   |
+|                  |                     | Every output beat compared. Measures the     | across symbols)       |
+|                  |                     | tone rate and the fast pass-through. The     |                       |
+|                  |                     | tail slot gives the activity for power.      |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``slow``         | slow_stream         | Middle node in slow mode; measures the slow  |                       |
+|                  |                     | pass-through.                                |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``switch``       | two_slots           | Switch toward a stopped clk_fast: refused,   | R1, R3, N2            |
+|                  |                     | SWITCH_REFUSED set, every clk_core_out edge  |                       |
+|                  |                     | still from clk_slow. Slow to fast before     |                       |
+|                  |                     | slot 1, fast to slow in the gap after it,    |                       |
+|                  |                     | slow to fast after slot 2, each at a random  |                       |
+|                  |                     | phase and measured. rst_ahb_n alone in the   |                       |
+|                  |                     | middle of slot 1 with a write in the first   |                       |
+|                  |                     | cycle after it; the source stays fast over   |                       |
+|                  |                     | the following gap and slot 2 runs on the     |                       |
+|                  |                     | kept configuration. Links held back during   |                       |
+|                  |                     | the second switch; both slots compared.      |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``resets``       | two_slots, 3 copies | Six slots, one disturbance each (below).     | R2, R5, N3, N4, N5    |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``head_single``  | head, single        | Head with clk_up stopped and rst_up_n held,  | R4                    |
+|                  |                     | then a single node with both link clocks     |                       |
+|                  |                     | stopped and both link resets held. The       |                       |
+|                  |                     | stopped ports must show ``tready`` and       |                       |
+|                  |                     | ``tvalid`` low at every hclk edge. Gaps and  |                       |
+|                  |                     | backpressure of 10%.                         |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``deep``         | deep_lead           | 27 groups in slow mode. Upstream data is     | R10                   |
+|                  |                     | held back until the front end has refused    |                       |
+|                  |                     | data beats for 200 cycles, which must happen |                       |
+|                  |                     | after at least 256 tones. Every beat is then |                       |
+|                  |                     | compared, so no partial may be overwritten.  |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``singular``     | singular            | Single node, zero noise variance: exact      | M2                    |
+|                  |                     | output and EVENTS.PIVOT_FLOOR set. Link      |                       |
+|                  |                     | clocks run and must carry nothing.           |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``ahb``          | singular            | Reset values, read and write with unused     | R2                    |
+|                  |                     | bits, read-only registers, a read in the     |                       |
+|                  |                     | data phase of a write, IDLE and BUSY         |                       |
+|                  |                     | ignored, ERROR for reserved words, words     |                       |
+|                  |                     | from 0x100 and sizes under 32 bits, an ERROR |                       |
+|                  |                     | between two OKAY transfers, EVENTS W1C,      |                       |
+|                  |                     | COMMIT reading 1 until taken, a write in the |                       |
+|                  |                     | first cycle after rst_ahb_n, then one slot.  |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``backpressure`` | two_slots,          | 30% idle cycles on every input stream and    |                       |
+|                  | workload_tail       | 30% ``tready`` low on every output stream.   |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+
+Reset run
+~~~~~~~~~
+
+The resets run plays six slots of a middle node in fast mode and disturbs
+them one at a time. The dn_tx comparison is done per slot after the slot.
+
++------+-----------------------------------------------------+-----------------------------------------------+
+| slot | disturbance                                         | checks                                        |
++======+=====================================================+===============================================+
+| 0    | none                                                | every beat                                    |
++------+-----------------------------------------------------+-----------------------------------------------+
+| 1    | Upstream runs 10 tones ahead, the front end stops   | every dn_tx beat of the slot arrives; tones   |
+|      | after 20 data tones, then ``rst_up_n`` for 8 link   | are exact or carry the error mark, and at     |
+|      | cycles clears the receive FIFO. The beat on offer   | least one carries it; LINK_RESET_UP and       |
+|      | is taken after the reset.                           | TONE_MISSING set                              |
++------+-----------------------------------------------------+-----------------------------------------------+
+| 2    | ``rst_dn_n`` after the Gram groups, released with   | inverse beats all taken and forwarded on      |
+|      | the first inverse beat on offer in the first cycle; | ``up_tx``; every dn_tx packet that arrives is |
+|      | later ``rst_dn_n`` again in the data step with      | whole and equals a later expected packet;     |
+|      | ``dn_tx`` held back for 40 link cycles              | LINK_RESET_DN set                             |
++------+-----------------------------------------------------+-----------------------------------------------+
+| 3    | A tone starts on ``dn_tx`` (beat 0 taken), then     | stream rules on ``dn_tx`` through the reset;  |
+|      | ``dn_tx_tready`` is held low and ``rst_core_n``     | beats before the reset exact; after it the    |
+|      | pulses in the data symbol. The front end keeps      | started tone completes and the transmit FIFO  |
+|      | offering the rest of the slot.                      | drains in order with no repeated beat, an     |
+|      |                                                     | unfinished packet ending in zero beats with   |
+|      |                                                     | the error mark; nothing else until new        |
+|      |                                                     | traffic; FE_RESYNC set until the next slot    |
+|      |                                                     | mark; CLK_SOURCE slow; SLOTS 0; CORE_RESET    |
++------+-----------------------------------------------------+-----------------------------------------------+
+| 4    | none, first slot after the core reset               | every beat; FE_RESYNC clear; SLOTS 1          |
++------+-----------------------------------------------------+-----------------------------------------------+
+| 5    | ``rst_ahb_n`` in the data step, with a write in the | the write is taken; registers at their reset  |
+|      | first hclk cycle after it                           | values; every beat; SLOTS 2                   |
++------+-----------------------------------------------------+-----------------------------------------------+
+
+Figures
+-------
+
++-----------------------------------+-----------------+---------------------------------------------------+
+| figure                            | run             | definition                                        |
++===================================+=================+===================================================+
+| ``FIGURE cycles_per_tone``        | ``workload``    | clk_core_out cycles between the front end's       |
+|                                   |                 | acceptance of the data tones at one quarter and   |
+|                                   |                 | three quarters of the first data symbol, divided  |
+|                                   |                 | by the number of tones between them               |
++-----------------------------------+-----------------+---------------------------------------------------+
+| ``FIGURE passthrough_fast_ns``    | ``workload``    | worst, over the middle slot's data beats, from    |
+|                                   |                 | the clk_up edge that takes an ``up_rx`` beat to   |
+|                                   |                 | the clk_dn edge at which its sum is first seen    |
+|                                   |                 | valid on ``dn_tx``; ``dn_tx_tready`` is high      |
+|                                   |                 | throughout, so that edge also takes it            |
++-----------------------------------+-----------------+---------------------------------------------------+
+| ``FIGURE passthrough_slow_ns``    | ``slow``        | the same in slow mode                             |
++-----------------------------------+-----------------+---------------------------------------------------+
+| ``FIGURE mac_columns``            | ``workload``    | the smallest column count that gives the measured |
+|                                   |                 | tone rate (4 at 8 cycles, 3 at 12)                |
++-----------------------------------+-----------------+---------------------------------------------------+
+
+The tone rate is the same for 4, 5 and 6 columns, so ``mac_columns`` can
+only tell 3 from 4 or more. The bench reports 4 for any rate up to 8.5
+cycles.
+
+Pass-through is taken over data beats only. A Gram beat can wait in the
+receive FIFO for the local group, which is a wait for the node's own data
+and not a transit delay.
+
+Running the bench
+-----------------
+
+The file list is ``rtl/deq_pkg.sv``, the other ``rtl/*.sv``, the kit's cell
+models and ``fakeram_256x64.v`` and ``fakeram_256x128.v``,
+``tb/fakeregfile_128x64.sv`` and the ``tb/deq_tb_*.sv`` files with
+``tb/lyonnesse_deq_tb.sv`` as top. Runs start in the project root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module lyonnesse_deq_tb -Mdir build/tb/real FILES -o sim
+   build/tb/real/sim +test=workload +period_ns=1.0
+
++---------------------------+----------------------------------------------------+
+| plusarg                   | use                                                |
++===========================+====================================================+
+| ``+test=NAME``            | the run, one of the table above                    |
++---------------------------+----------------------------------------------------+
+| ``+seed=N``               | clock phases, gaps and backpressure                |
++---------------------------+----------------------------------------------------+
+| ``+period_ns=X``          | clk_fast period                                    |
++---------------------------+----------------------------------------------------+
+| ``+watchdog_ns=X``        | watchdog, default 100,000 ns                       |
++---------------------------+----------------------------------------------------+
+| ``+tone_lead=N``          | upstream lead in tone periods, default 8           |
++---------------------------+----------------------------------------------------+
+| ``+case_root=DIR/``       | another folder of cases                            |
++---------------------------+----------------------------------------------------+
+| ``+trace``                | print every output beat                            |
++---------------------------+----------------------------------------------------+
+| ``+trace_passthrough``    | print the pass-through of every data beat          |
++---------------------------+----------------------------------------------------+
+
+The sign-off runs are the nine runs above and ``switch``, ``resets`` and
+``backpressure`` again with ``+seed=2``, ``+seed=3`` and ``+seed=4``, for
+other clock phases. All twelve take about 8 s in Verilator, after a build of about 2.5 minutes.
+
+We made three checks fail on purpose. A flipped bit in one expected Gram beat
+gave one Gram mismatch on ``dn_tx``. A design stand-in that withdrew
+``dn_tx_tvalid`` while ``tready`` was low tripped the stream rule, and one
+that ended an ERROR after one cycle tripped the AHB-Lite rule.
+
+Not checked at the ports
+------------------------
+
+- The alignment of ``clk_core_out`` with the core's own clock arrival (N1) is
+  a property of the clock tree. In zero-delay simulation both edges coincide,
+  so it is left to the clock insertion and skew script.
+- X on a macro output without ``ce_in`` (M3) can't show in two-state RTL
+  simulation; the gate-level runs from random starts cover it.
+- The floorplan, power and timing findings (R6 to R9, M4, M5) are covered by
+  the flow and sign-off, as the design review lists.
