@@ -189,6 +189,8 @@ module deq_solver
   logic [8:0][63:0]   out_wdata;
   logic               out_valid;
 
+  logic [GRAM_BANKS-1:0] out_present;
+
   deq_solver_out u_out (
     .clk           (gated_clk),
     .rst_n         (rst_n),
@@ -218,7 +220,6 @@ module deq_solver
   // PORT SHARING
   // Output writes take a macro before the load reads of the next group, except where a load read
   // was refused in the cycle before: a refused request must stay on the port until it is granted.
-  logic [GRAM_BANKS-1:0] out_present;
   logic                  load_present;
   logic                  load_waiting;
 

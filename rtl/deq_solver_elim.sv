@@ -725,12 +725,32 @@ module deq_solver_elim (
   logic               s7_acc_round_re;
   logic               s7_acc_round_im;
 
+  logic signed [34:0] s6_term_re;
+  logic signed [34:0] s6_term_im;
+  logic               s6_round_re;
+  logic               s6_round_im;
+  logic signed [31:0] s6_acc_re;
+  logic signed [31:0] s6_acc_im;
+  logic               s6_acc_round_re;
+  logic               s6_acc_round_im;
+
+  always_comb begin
+    s6_term_re = align(product_re, s6_rshift_re_low, s6_rshift_re_high, s6_round_re);
+    s6_term_im = align(product_im, s6_rshift_im_low, s6_rshift_im_high, s6_round_im);
+    s6_acc_re = rescale(rf_rdata[31:0], s6_delta_re, s6_acc_round_re);
+    s6_acc_im = rescale(rf_rdata[63:32], s6_delta_im, s6_acc_round_im);
+  end
+
   always_ff @(posedge clk) begin
-    s7_term_re <= align(product_re, s6_rshift_re_low, s6_rshift_re_high, s7_round_re);
-    s7_term_im <= align(product_im, s6_rshift_im_low, s6_rshift_im_high, s7_round_im);
+    s7_term_re <= s6_term_re;
+    s7_term_im <= s6_term_im;
+    s7_round_re <= s6_round_re;
+    s7_round_im <= s6_round_im;
     if (s6_late) begin
-      s7_acc_re <= rescale(rf_rdata[31:0], s6_delta_re, s7_acc_round_re);
-      s7_acc_im <= rescale(rf_rdata[63:32], s6_delta_im, s7_acc_round_im);
+      s7_acc_re <= s6_acc_re;
+      s7_acc_im <= s6_acc_im;
+      s7_acc_round_re <= s6_acc_round_re;
+      s7_acc_round_im <= s6_acc_round_im;
     end else begin
       s7_acc_re <= 32'sd0;
       s7_acc_im <= 32'sd0;
