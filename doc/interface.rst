@@ -1,8 +1,10 @@
 Lyonnesse-DEQ interface
 =======================
 
-This document specifies what is seen at the ports and registers of
-``lyonnesse_deq``. The data flow and the formats are in the specification.
+``lyonnesse_deq`` has two clock inputs for its core, two chain ports on their
+own link clocks, a front-end input and an equalized output on the core
+clock, and AHB-Lite registers on hclk. The data flow and the formats are in
+the specification.
 
 Ports
 -----
@@ -78,6 +80,13 @@ before it moves, and it expects the same of its neighbours.
 
 The ``fe_`` and ``eq_`` ports are timed against ``clk_core_out``.
 
+No port accepts a beat while the logic behind it is in reset. ``fe_tready``
+falls with the core reset. ``up_rx_tready`` and ``dn_rx_tready`` fall with
+the core reset or with their own link reset. ``up_tx_tvalid`` and
+``dn_tx_tvalid`` fall with their own link reset only, because a core reset
+lets the link side complete the packet it has started. ``eq_tvalid`` falls
+at the first clk_core edge of a core reset.
+
 AHB-Lite
 ~~~~~~~~
 
@@ -104,7 +113,8 @@ AHB-Lite
 +---------------+-----+-------+--------------------------------------------+
 | ahb_hreadyout | out | 1     | low only in the first cycle of an ERROR    |
 +---------------+-----+-------+--------------------------------------------+
-| ahb_hresp     | out | 1     | ERROR for a bad size or an unmapped word   |
+| ahb_hresp     | out | 1     | ERROR for a bad size, an unaligned address |
+|               |     |       | or an unmapped word                        |
 +---------------+-----+-------+--------------------------------------------+
 | ahb_hrdata    | out | 32    |                                            |
 +---------------+-----+-------+--------------------------------------------+
@@ -132,7 +142,8 @@ Registers
 ---------
 
 All registers are 32 bits, on hclk. Unused bits read 0 and ignore writes.
-Reserved addresses up to 0x0FC give ERROR; so do addresses from 0x100.
+A write to a read-only register gets OKAY and is ignored. Every address from
+0x030, and every unaligned address, gets ERROR.
 
 +--------+-------------+------+--------------------------------------------+
 | offset | name        | type | fields                                     |
@@ -154,12 +165,12 @@ Reserved addresses up to 0x0FC give ERROR; so do addresses from 0x100.
 | 0x018  | SHIFTS      | RW   | [3:0] FILTER_SHIFT, [11:8] DATA_SHIFT      |
 |        |             |      | (reset 10 and 10)                          |
 +--------+-------------+------+--------------------------------------------+
-| 0x01C  | COMMIT      | RW   | write 1 to [0]: copy the configuration to  |
-|        |             |      | the core; [0] reads 1 until the copy is    |
-|        |             |      | taken                                      |
+| 0x01C  | COMMIT      | RW   | write 1 to [0] to copy the configuration   |
+|        |             |      | to the core; [0] reads 1 while a copy is   |
+|        |             |      | in flight                                  |
 +--------+-------------+------+--------------------------------------------+
 | 0x020  | CLK_SWITCH  | RW   | [0] target source (0 slow, 1 fast); a      |
-|        |             |      | write is a switch request                  |
+|        |             |      | write is a switch request (reset 0)        |
 +--------+-------------+------+--------------------------------------------+
 | 0x024  | STATUS      | RO   | see below                                  |
 +--------+-------------+------+--------------------------------------------+
@@ -171,7 +182,13 @@ Reserved addresses up to 0x0FC give ERROR; so do addresses from 0x100.
 The configuration registers (ROLE to SHIFTS) take effect in the core only
 through COMMIT. The core takes a committed copy at the next slot boundary,
 that is when it is idle, and keeps it through an AHB reset. A write to
-COMMIT while [0] reads 1 is ignored.
+COMMIT while [0] reads 1 is ignored. After a core reset the registers send
+the last committed copy again, and the core takes it when it is idle.
+COMMIT[0] reads 1 during that reload too. A core reset between an AHB reset
+and the next COMMIT loads the reset values.
+
+A CLK_SWITCH write is answered as the specification describes in its section
+"Clock mux and switching".
 
 STATUS
 ~~~~~~
@@ -195,13 +212,24 @@ STATUS
 | 7:6   | PHASE            | 0 idle, 1 pilot, 2 filter, 3 data              |
 +-------+------------------+------------------------------------------------+
 
-STATUS is sampled from the core through a handshake and is at most a few
-hclk cycles old.
+FAST_PRESENT and SLOW_PRESENT read 0 during a core reset and for a few hclk
+cycles after it. After power-up, with both clocks running, STATUS settles at
+0x3C. The core bits and SLOTS are sampled from the core together through a
+handshake and are at most a few hclk cycles old. SLOTS can lag CORE_IDLE by
+one sample.
 
 EVENTS
 ~~~~~~
 
-Each bit is set by its event and cleared by writing 1 to it.
+Each bit is set by its event and cleared by writing 1 to it. CORE_RESET is
+set while rst_core_n is asserted and the registers are out of reset, and
+stays set for as long as the core reset lasts. An AHB reset alone sets no
+event, so after power-up the bit is set only if the core reset outlasts the
+AHB reset by a few hclk cycles. The
+core's events (bits 2 to 6) cross to hclk by handshake. An event whose pulse
+falls inside a core reset is lost, a link reset that begins during a core
+reset included. An event in flight when the AHB reset asserts may be
+reported again after it.
 
 +-------+------------------+------------------------------------------------+
 | bit   | name             | event                                          |
@@ -231,8 +259,9 @@ Where requests meet
   wins and the bit stays set.
 - A write to a configuration register while a COMMIT copy is in flight: the
   copy takes the value that was held when COMMIT was written.
-- A CLK_SWITCH write while SWITCH_BUSY is set: the register takes the value,
-  but no request is made, and SWITCH_REFUSED is set.
+- A CLK_SWITCH write while SWITCH_BUSY is set, or while the core is in
+  reset: the register takes the value, but no request is made, and
+  SWITCH_REFUSED is set.
 - The front end and the chain ports run independently; the order in which
   their beats are accepted is free, and only the order within each stream
   matters.

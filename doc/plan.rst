@@ -9,9 +9,8 @@ flat, in ASAP7, and is signed off at 1.0 GHz at SS (0.63 V, 100 C).
 We use the decentralized MMSE split. With ``H_n`` the 4x8 channel of node n
 and ``A = sum(H_n^H H_n) + s2*I``, every node applies ``W_n = A^-1 H_n^H`` to
 its own samples, and the chain sums the 8-layer partials, so the tail holds
-``A^-1 sum(H_n^H y_n)``. Ports and registers are in the interface
-specification; this document covers the data flow, formats, memories,
-clocking, resets and floorplan.
+``A^-1 sum(H_n^H y_n)``. Ports and registers are specified in the interface
+specification.
 
 Terms
 -----
@@ -29,10 +28,10 @@ Normal operation
 
 A slot runs through six steps. The numbers of cycles are for 4 MAC columns.
 
-1. **Pilot symbol.** The front end receives ``8*GROUPS`` estimate beats
-   (``fe_tuser[0]`` set), group by group and, within a group, layer by layer.
-   A beat holds the four antennas of one layer. The estimates are written to
-   the estimate store and collected in the MAC array's channel register. When
+1. **Pilot symbol.** The front end receives ``8*GROUPS`` estimate beats,
+   group by group and, within a group, layer by layer. A beat holds the four
+   antennas of one layer. The estimates are written to the estimate store
+   and collected in the MAC array's staging register. When
    the eighth beat of a group has arrived, the MAC array forms the 36
    upper-triangle entries of the group's local Gram matrix (36 cycles) into
    the Gram bank.
@@ -54,15 +53,15 @@ A slot runs through six steps. The numbers of cycles are for 4 MAC columns.
    writes it and forwards nothing. The head's ``up_`` port and the tail's
    ``dn_`` port are therefore never needed, and may be unclocked and held in
    reset.
-5. **Filter.** When every group has its inverse, the MAC array forms the 8x4
-   filter ``W = A^-1 H^H`` of each group (256 complex MACs, 64 cycles) into
-   the weight store.
+5. **Filter.** When every group has its inverse, the MAC array loads each
+   group's inverse and estimates (8 cycles) and forms the 8x4 filter
+   ``W = A^-1 H^H`` (256 complex MACs, 64 cycles) into the weight store.
 6. **Data symbols.** The front end holds data beats (``fe_tready`` low) until
    the filter of the current slot is complete. A data beat holds the four
    antenna samples of one tone. The MAC array filters one tone every 8 cycles
    and writes its 8-layer partial, two 128-bit beats, into the alignment
    buffer. The chain adder adds the upstream partial of the same tone and
-   sends the sum on ``dn_tx``; at the tail the sum goes to the equalized
+   sends the sum on ``dn_tx``. At the tail the sum goes to the equalized
    output as four 64-bit beats with the group exponent in ``eq_tuser``.
 
 Every unit handles its traffic strictly in order: the data tones of one slot
@@ -140,8 +139,9 @@ unless the whole group is zero. The lower triangle is the conjugate of the
 upper one.
 
 **Filter.** ``acc[l][a] = sum over k of Ainv[l][k] * conj(H[a][k])`` (8
-terms), with ``Ainv[l][k]`` the stored mantissa for l <= k (the diagonal is taken as
-stored) and the conjugate of the stored ``Ainv[k][l]`` for l > k. ``W[l][a] = sat12(round(acc >> FILTER_SHIFT))``.
+terms), with ``Ainv[l][k]`` the stored mantissa for l <= k (the diagonal is
+taken as stored) and the conjugate of the stored ``Ainv[k][l]`` for l > k.
+``W[l][a] = sat12(round(acc >> FILTER_SHIFT))``.
 
 **Data.** ``acc[l] = sum over a of W[l][a] * y[a]`` (4 terms).
 ``P[l] = sat16(round(acc >> DATA_SHIFT))``. The chain adds partials with
@@ -164,8 +164,15 @@ bits. ``fe_tuser[0]`` marks an estimate beat, ``fe_tuser[1]`` the first
 estimate beat of a slot (the slot mark). Other ``fe_tuser`` bits are ignored.
 Estimate beat b of a slot carries group ``b / 8`` and layer ``b mod 8``. Data
 beat t of a symbol carries tone t, of group ``t / 48``. ``fe_tlast`` marks the
-last beat of each symbol, the pilot symbol's last estimate beat included; the front end counts beats by the configuration and
-records a mismatch of ``fe_tlast`` in the status, without changing the count.
+last beat of each symbol, the pilot symbol's last estimate beat included.
+
+The front end routes beats by counting them against ``GROUPS`` and
+``SYMBOLS``, not by ``fe_tuser[0]``. A beat whose ``fe_tlast`` or
+``fe_tuser[0]`` disagrees with the count raises a framing event, and the
+count is kept. After a core reset the front end drops beats until one carries
+the slot mark. That beat ends the resynchronization and is taken as estimate
+beat 0. Outside the resynchronization the slot mark is not checked. A skid
+buffer of two beats sits behind ``fe_tready``, which is registered.
 
 Chain beats (128 bits)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -189,6 +196,9 @@ The exponent E is repeated on every beat of an inverse group.
 ``tuser[1:0]`` gives the packet kind (0 Gram, 1 inverse, 2 data, 3 never
 sent) and ``tuser[2]`` the error mark. ``tlast`` is set on the last beat of
 each packet. The tone number counts from 0 at the first tone of each symbol.
+An *abort beat* is a beat numbered 1 or higher with the error mark set and
+all-zero ``tdata``. A transmitter completes a packet it cannot finish with
+abort beats, and receivers drop them.
 
 Equalized output (64 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,8 +214,13 @@ Memories
 Every macro except the solver's register file is single-ported. Each wrapper
 registers read data in the cycle after the read and the logic never reuses
 the macro output later, because the kit's models drive X on a cycle without
-``ce_in``. A wrapper's clock is gated with its store's phase enable; the gate
-passes the clock while ``scan_en`` is high.
+``ce_in``. Every macro clock passes a clock gate, which is open while
+``scan_en`` is high. The estimate store runs in the pilot and filter phases
+and the weight store in the filter and data phases. A Gram macro runs in the
+pilot and filter phases and in any cycle that holds a granted access in its
+request register, so a grant is never lost while the phase enable is low.
+The alignment buffer's macros run only in the cycles they are accessed, and
+the solver's register file only at the tail and at a single node.
 
 +------------------+--------------------+------------------------------------------+
 | store            | macros             | map                                      |
@@ -214,8 +229,8 @@ passes the clock while ``scan_en`` is high.
 |                  | per antenna        | ``2(l/2)`` in [23:0], the next in [47:24]|
 +------------------+--------------------+------------------------------------------+
 | weights          | 4 x 256x64, one    | word ``4g + q`` of macro a: W[q][a] in   |
-|                  | per antenna        | [23:0], W[q+4][a] in [47:24], E in       |
-|                  |                    | [55:48]                                  |
+|                  | per antenna        | [23:0], W[q+4][a] in [47:24], E of       |
+|                  |                    | inverse entry 0 in [55:48], unused       |
 +------------------+--------------------+------------------------------------------+
 | Gram bank        | 9 x 256x64         | entry e of group g: macro ``e mod 9``,   |
 |                  |                    | word ``4g + e/9``; a Gram entry is 32+32 |
@@ -235,19 +250,47 @@ Access plan
   odd layer's beat (the even layer's beat is held for it). Read in the filter
   step, 4 words a macro a group. The two steps never overlap.
 - **Weights.** Written in the filter step, 4 words a macro a group. Read in
-  the data step, 4 words a macro when the tone stream enters a new group,
-  into a second weight register that is swapped in at the group boundary.
-  The steps never overlap.
+  the data step, 4 words a macro when the tone stream enters a new group, into
+  a second weight register that is swapped in at the group boundary. The steps
+  never overlap.
 - **Gram bank.** Each macro serves one access a cycle. Requests are granted by
-  fixed priority: MAC array, then chain adder, then solver; a refused request
-  is held and retried. The MAC array writes up to ``MAC_COLUMNS`` entries in
-  one cycle every 4 cycles in the pilot step, always to distinct macros, and
-  reads all 9 macros for 4 cycles a group in the filter step. The chain adder
-  reads 2 entries a Gram beat (and at the tail writes them back), and writes
-  4 entries an inverse beat. The solver reads and writes its group.
+  fixed priority (MAC array, then chain adder, then solver). A refused request
+  is held unchanged until it is granted. The MAC array writes up to
+  ``MAC_COLUMNS`` entries in one cycle every 4 cycles in the pilot step,
+  always to distinct macros, and reads all 9 macros for 4 cycles a group in
+  the filter step. The chain adder reads 2 entries a Gram beat (and at the
+  tail writes them back), and writes 4 entries an inverse beat. The solver
+  reads and writes its group.
 - **Alignment buffer.** One write of both macros a tone (the MAC array) and
   one read of both (the chain adder's prefetch). A write wins over a read in
   the same cycle, which is retried in the next.
+
+Sequencer
+---------
+
+The sequencer steps the core through four phases a slot, which software
+reads in ``STATUS.PHASE``.
+
++--------+------------------------------------------------------------------+
+| phase  | ends when                                                        |
++========+==================================================================+
+| idle   | the MAC array takes the first estimate beat of a slot            |
++--------+------------------------------------------------------------------+
+| pilot  | every local Gram group is written and every group has its        |
+|        | inverse in the Gram bank                                         |
++--------+------------------------------------------------------------------+
+| filter | the last weight word of the slot is written                      |
++--------+------------------------------------------------------------------+
+| data   | the alignment buffer takes the slot's last partial               |
++--------+------------------------------------------------------------------+
+
+The inverse count comes from the chain adder, which clears it only when it
+starts the slot's Gram step. The sequencer therefore ignores the count until
+it has read 0 during the current pilot phase. Estimates of the next slot are
+taken only in the idle and pilot phases. ``STATUS.CORE_IDLE`` is the idle
+phase with the chain adder idle, registered. The clock enables of the stores
+are registered from the next phase, so a store's clock runs from the first
+cycle of its phase.
 
 MAC array
 ---------
@@ -256,49 +299,153 @@ MAC array
 at a time, one complex product a cycle, and writes the rounded result when
 the dot product ends. Dot products are dealt to columns in order: column c
 takes products c, c + MAC_COLUMNS, and so on. Operands come from registers:
-the channel register (32 estimates of one group), the inverse register (36
-entries of one group), the weight register (32 weights of one group) and the
-sample register (4 samples of one tone). The store reads for the next group
-run while the current one is computed, so the data step has no bubble at a
-group boundary.
 
-+--------+-------------------------------+--------+---------------------------+
-| step   | dot products                  | length | cycles (4 columns)        |
-+========+===============================+========+===========================+
-| Gram   | 36 a group, in entry order    | 4      | 36 a group                |
-+--------+-------------------------------+--------+---------------------------+
-| filter | 32 a group, ``W[l][a]`` in    | 8      | 64 a group                |
-|        | order l*4 + a                 |        |                           |
-+--------+-------------------------------+--------+---------------------------+
-| data   | 8 a tone, layer order         | 4      | 8 a tone                  |
-+--------+-------------------------------+--------+---------------------------+
+- the matrix register, which holds the group's estimates in the Gram and
+  filter steps and its weights in the data step;
+- the staging register, which collects the next group's estimates, the filter
+  results before they are written, or the next group's weights;
+- the inverse register (36 entries of one group);
+- the front end's output register, which holds the samples of one tone.
 
-A tone takes ``4 * ceil(8 / MAC_COLUMNS)`` cycles: 12 at 3 columns and 8 at 4,
-5 or 6.
+In the data step the next group's weights are read into the staging register
+while the current group is filtered, so the data step has no bubble at a
+group boundary. The filter step has no such prefetch and loads each group in
+8 cycles before its 64 issue cycles.
+
++--------+-------------------------------+--------+-------------------------+
+| step   | dot products                  | length | cycles                  |
++========+===============================+========+=========================+
+| Gram   | 36 a group, in entry order    | 4      | ``4*ceil(36/C)`` a group|
++--------+-------------------------------+--------+-------------------------+
+| filter | 32 a group, ``W[l][a]`` in    | 8      | ``8*ceil(32/C) + 8`` a  |
+|        | order l*4 + a                 |        | group                   |
++--------+-------------------------------+--------+-------------------------+
+| data   | 8 a tone, layer order         | 4      | ``4*ceil(8/C)`` a tone  |
++--------+-------------------------------+--------+-------------------------+
+
+With C the number of columns this gives:
+
++----------+-----------------+-------------------+----------------+
+| columns  | Gram, a group   | filter, a group   | data, a tone   |
++==========+=================+===================+================+
+| 3        | 48              | 96                | 12             |
++----------+-----------------+-------------------+----------------+
+| 4        | 36              | 72                | 8              |
++----------+-----------------+-------------------+----------------+
+| 5        | 32              | 64                | 8              |
++----------+-----------------+-------------------+----------------+
+| 6        | 24              | 56                | 8              |
++----------+-----------------+-------------------+----------------+
+
+Each accumulator starts at the rounding half of its step's shift instead of
+0, and the result is shifted arithmetically at the end. This equals the
+rounding rule of the numeric formats because no accumulator reaches 2^27.
+
+The finished partials of two tones can wait for the alignment buffer. A new
+tone starts only while fewer than two tones are started and not yet taken, or
+one is taken in the same cycle.
+
+The MAC array has the first priority at the Gram bank, so its writes are
+never refused. A refused write would be held, and the Gram issue would stall
+from the next cycle.
 
 Chain adder
 -----------
 
-The chain adder handles the chain's packets in order of the slot: Gram
-groups, then (at a middle node) inverse groups, then data tones. The local
-partial of the next expected tone is read from the alignment buffer ahead of
-time, so the add waits only for the upstream beat. The path from the receive
-FIFO's output register to the transmit FIFO's input register is two cycles.
+The chain adder runs one slot at a time, first its Gram step and then its
+data step. It starts a slot from idle when the local Gram count is non-zero
+and belongs to the current slot, or, at a middle or tail node, when a
+well-formed upstream Gram beat 0 is waiting. After a Gram step ends, the
+count is taken as left over from that slot until the core shows 0. The data
+step starts as soon as the Gram step ends.
+
+A head or middle node receives inverses on ``dn_rx`` alongside its Gram and
+data steps, because the tail returns the early groups while later ones are
+still travelling. ``dn_rx_tready`` stays low until the slot starts and after
+every inverse of the slot has arrived. The tail sends the solver's inverse
+packets on ``up_tx``. A single node neither sends nor receives chain packets.
+It only counts its local Gram groups.
+
+Gram step
+~~~~~~~~~
+
+The local group is read from the Gram bank ahead of the add, so a Gram beat
+waits only for the upstream beat. The head sends its local group alone. The
+tail writes each sum beat back over its local entries, and counts a group as
+summed when the last writes of the group are granted.
+
+Data step
+~~~~~~~~~
+
+The local partial of the next expected tone is read from the alignment buffer
+ahead of time, so the add waits only for the upstream beat. The path from the
+receive FIFO's output register through one chain adder register to the
+transmit FIFO's input is two cycles. ``up_rx_tready`` is combinational from
+``dn_tx_tready`` and from the framing and tone checks of the waiting beat.
 
 Data tones are matched by the tone number in ``tuser[7:4]``. When an upstream
 tone is ahead of the expected local one by d (1 to 15, modulo 16), the d local
 partials in between are sent alone with the error mark, so downstream counts
-stay complete. When an upstream Gram group arrives while local tones of the
-slot are still pending, all of them are sent alone with the error mark.
-Upstream packets with the error mark are added as usual and the mark is kept.
+stay complete. If the gap runs past the slot's last tone, the remaining local
+tones go out alone, the slot ends, and the waiting upstream tone is dropped
+with a framing event. When an upstream Gram group arrives while local tones
+of the slot are still pending, all of them are sent alone with the error
+mark, and the Gram group waits for the next slot.
 
-Received packets are checked for framing: a packet must start at beat 0 and
-run through consecutive beat numbers to ``tlast``. A beat that breaks the
-sequence and every beat up to the next beat 0 is dropped, and the status
-records a framing error. A packet whose beats carry the error mark from an
-aborted transmission (tdata all zero with the error mark set on every remaining
-beat) is dropped as a whole at a Gram or inverse step, and is treated as a
-missing tone in the data step.
+Framing
+~~~~~~~
+
+Both receive streams are checked beat by beat. Beat numbers are
+``tuser[7:3]`` in Gram and inverse packets and ``tuser[3]`` in data tones. A
+packet must start at beat 0 and run through consecutive beat numbers of one
+kind, with ``tlast`` set exactly on its last beat (17, 8 and 1 for the three
+kinds). Beat 1 of a data tone must carry the tone bits of its beat 0. A beat
+of kind 3 always breaks the framing.
+
+- A beat that breaks the sequence is dropped, even if it is a beat 0, and so
+  is every beat up to the next well-formed beat 0. Each break raises one
+  framing event.
+- A well-formed packet of a kind that the current step does not expect is
+  consumed and dropped with one framing event. An upstream Gram packet in
+  the data step is the exception described above.
+- An abort beat is dropped without an event and ends the packet.
+
+A packet that is cut, by an abort beat or by a break, is handled by kind:
+
+- **Gram.** The rest of the upstream packet is dropped. A middle node
+  completes its own outgoing packet with abort beats. The group is not
+  counted, the local group is read again, and the next upstream Gram packet
+  is taken as the same group.
+- **Inverse.** A middle node completes its ``up_tx`` packet with abort beats,
+  and the group is taken again from the next inverse packet.
+- **Data.** If the sum of beat 0 has already been sent, beat 1 is sent as the
+  local beat alone with the error mark.
+
+Error marks
+~~~~~~~~~~~
+
+Upstream packets with the error mark are added as usual and the mark is
+kept, on Gram beats as on data beats. ``EVENTS.TONE_MISSING`` is set for
+every tone sent with the mark on either beat, marks passed on from upstream
+included. At the tail ``eq_tuser[7]`` is the OR of the marks of the tone's
+two beats.
+
+Chain ports
+-----------
+
+Each chain port has a receive and a transmit FIFO of 8 words with Gray-coded
+pointers. A word is one beat of 137 bits (``tdata``, ``tuser`` and
+``tlast``). The receive FIFO is followed by an output register in clk_core,
+and the transmit FIFO by one in the link clock. The unit testbench measured
+these latencies over six seeds at random clock phases:
+
++-------------------------------------------------+-----------+-----------+
+| path                                            | fast mode | slow mode |
++=================================================+===========+===========+
+| receive, link accept to core valid              | 3.0 ns    | 6.1 ns    |
++-------------------------------------------------+-----------+-----------+
+| transmit, core write to ``tx_tvalid``           | 6.9 ns    | 7.7 ns    |
++-------------------------------------------------+-----------+-----------+
 
 Clocks
 ------
@@ -331,22 +478,54 @@ side has an enable chain clocked in its own domain: a two-flop synchronizer of
 the other side's state followed by the ICG, whose latch opens in the low phase
 of its own clock. So a source is turned off only in its low phase and the
 other is turned on only in its low phase, and no clk_core phase is shorter
-than the shorter phase of the two sources.
+than the shorter phase of the two sources. The test-enable pins of both ICG
+cells are tied low.
 
-The mux holds its accepted source (fast or slow) in its own domains. The
-source changes only on a switch request, which software makes by writing
-``CLK_SWITCH``. A request travels from hclk as a toggle. The mux acts on it
-only while the sequencer reports the core idle and the clock-present flag of
-the target is set; otherwise the request is refused and ``STATUS.SWITCH_REFUSED``
-is set. A clock is present while its toggle flop, sampled by hclk, has
-changed within the last 4 hclk cycles. A reset of the AHB registers clears
-``CLK_SWITCH`` but is not a request, so the core stays on its source.
-``rst_core_n`` returns the mux to clk_slow, which is always present when
-the block is powered. ``STATUS.CLK_SOURCE`` reports the accepted source.
+Software requests a switch by writing the target source to ``CLK_SWITCH``.
+The registers answer some writes themselves:
+
+- A write that names the running source sets ``EVENTS.SWITCH_DONE`` at once
+  and makes no request.
+- A write while a switch is in progress, or while the registers see the core
+  reset, is refused and sets ``EVENTS.SWITCH_REFUSED``.
+
+Every other write toggles a request line towards the mux, and every toggle
+means "switch to the other source". The running side decides in its own
+clock. It accepts while ``STATUS.CORE_IDLE`` is set, the presence flag of the
+target is set and ``test_mode`` is low. Otherwise it refuses, the mux stays
+on its source and ``EVENTS.SWITCH_REFUSED`` is set. The request toggle is
+cleared only by ``rst_core_n`` as seen in hclk, never by ``rst_ahb_n``, so an
+AHB reset clears ``CLK_SWITCH`` without making a request.
+``STATUS.CLK_SOURCE`` reports the accepted source.
+
+Clock presence is measured in hclk from a divided copy of each source. The
+copy of clk_fast changes every 8 fast cycles and that of clk_slow every 4
+slow cycles, and a source is present while its copy has changed within the
+last 8 hclk cycles. Both flags read 0 during a core reset and for a few hclk
+cycles after it, so a request towards clk_fast in that time is refused.
+
+``rst_core_n`` keeps clk_core running. The fast gate closes with the reset, so
+clk_core stays on, or moves to, clk_slow for as long as the reset lasts.
+``test_mode`` also closes the fast gate and makes the slow side refuse every
+request. The slow gate's enable remains a flop output in shift, so the timer
+follows clk_slow through the slow cell.
 
 Counted from the hclk edge that writes ``CLK_SWITCH`` to the first clk_core
-edge from the new source, a switch takes at most 6 cycles of clk_slow.
-``test_mode`` forces the slow source.
+edge from the new source, a switch takes at most 6 cycles of clk_slow. The
+unit testbench measured, over six seeds with about 100 switches each way at
+random phase:
+
++----------------------------------------------+--------------------------+
+| result                                       | measured                 |
++==============================================+==========================+
+| switch to clk_slow, worst                    | 4.44 slow cycles         |
++----------------------------------------------+--------------------------+
+| switch to clk_fast, worst                    | 4.46 slow cycles         |
++----------------------------------------------+--------------------------+
+| shortest clk_core phase                      | 500 ps                   |
++----------------------------------------------+--------------------------+
+| stopped clk_fast reads absent after          | 40 to 44 ns              |
++----------------------------------------------+--------------------------+
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -365,31 +544,36 @@ Every reset is active low and asserts asynchronously.
 | reset      | what it clears, and what software sees                          |
 +============+=================================================================+
 | rst_core_n | The core (sequencer, MAC array, chain adder, solver, output),   |
-|            | the core side of every FIFO, and the clock mux, which returns   |
-|            | to clk_slow. Released through a synchronizer in clk_core (and   |
-|            | separately in clk_fast and clk_slow for the mux). The core then |
-|            | reloads the committed configuration from the registers. After   |
-|            | it, the front end accepts and discards beats until a beat with  |
-|            | the slot mark, and ``STATUS.FE_RESYNC`` is set meanwhile. A     |
-|            | transmit FIFO's link side is not reset: a packet it has started |
-|            | is completed with error-marked zero beats.                      |
+|            | both sides of each receive FIFO and the mux's control.          |
+|            | Released through a synchronizer in clk_core (and separately in  |
+|            | clk_fast, clk_slow and hclk for the mux). The core then reloads |
+|            | the committed configuration when it is idle. After it, the      |
+|            | front end drops beats until a beat with the slot mark, and      |
+|            | ``STATUS.FE_RESYNC`` is set meanwhile. ``EVENTS.CORE_RESET``    |
+|            | is set. The transmit FIFOs are not reset.                       |
 +------------+-----------------------------------------------------------------+
 | rst_up_n,  | The link side of that port's two FIFOs, and the core side of    |
 | rst_dn_n   | its receive FIFO. Released through a synchronizer in the link   |
 |            | clock. The core side of the transmit FIFO sees the reset        |
 |            | through a synchronizer and drops what it held for the link.     |
-|            | ``STATUS.LINK_RESET_UP`` or ``_DN`` is set.                     |
+|            | ``EVENTS.LINK_RESET_UP`` or ``_DN`` is set.                     |
 +------------+-----------------------------------------------------------------+
 | rst_ahb_n  | The AHB registers only. Used directly, released by the fabric   |
 |            | on an hclk edge, so an access in the first cycle after it is    |
 |            | taken. The core keeps its configuration copy and its clock.     |
 +------------+-----------------------------------------------------------------+
 
-Both pointers of a transmit FIFO are reset only by the link reset; the core
-side learns of it through a synchronizer. A core reset stops writes into the
-transmit FIFO and requests the completion of a started packet; it never moves
-a pointer. While the logic behind a port is in reset, the port holds its
-``tready`` low.
+Both pointers of a transmit FIFO are reset only by the link reset. A core
+reset closes the FIFO to core writes and never moves a pointer. The link side
+sends every beat the FIFO holds, beats written before the reset included, then
+completes a started packet with abort beats and acknowledges through a
+four-phase handshake. A started packet of kind 3 is completed by one beat with
+``tlast``. Core writes reopen when the acknowledge has dropped, about four
+link cycles and five core cycles after the packet is complete.
+
+The registers keep the last committed configuration without a reset. A flag
+cleared by the AHB reset says whether it may be sent again after a core
+reset.
 
 Floorplan
 ---------
@@ -408,3 +592,60 @@ The clock mux's own flops stay out of the chains. Because no scan flop in
 ASAP7 has an asynchronous reset, the datapath resets synchronously from its
 domain's reset synchronizer, or not at all. ``scan_en`` opens every clock
 gate. ``test_mode`` forces the mux to clk_slow.
+
+Size
+----
+
+The first synthesis, at ASAP7 SS with ``MAC_COLUMNS`` = 4, gives the cell
+counts below. They are the figures of the synthesis step of the flow, logic
+cells and registers with buffers and ties aside.
+
++----------------------------------------+---------+-----------+
+| unit                                   | cells   | registers |
++========================================+=========+===========+
+| MAC array                              | 27,918  | 5,645     |
++----------------------------------------+---------+-----------+
+| front-end input                        | 792     | 241       |
++----------------------------------------+---------+-----------+
+| estimate and weight stores             | 434     | 384       |
++----------------------------------------+---------+-----------+
+| sequencer                              | 81      | 18        |
++----------------------------------------+---------+-----------+
+| solver                                 | 17,872  | 2,848     |
++----------------------------------------+---------+-----------+
+| chain adder                            | 9,302   | 1,934     |
++----------------------------------------+---------+-----------+
+| chain ports, head and tail side        | 17,266  | 5,116     |
++----------------------------------------+---------+-----------+
+| Gram bank                              | 5,858   | 1,323     |
++----------------------------------------+---------+-----------+
+| alignment buffer                       | 1,674   | 800       |
++----------------------------------------+---------+-----------+
+| AHB registers                          | 1,240   | 415       |
++----------------------------------------+---------+-----------+
+| equalized output                       | 593     | 150       |
++----------------------------------------+---------+-----------+
+| clock mux                              | 180     | 70        |
++----------------------------------------+---------+-----------+
+| top level and reset synchronizer       | 2,656   | 2         |
++----------------------------------------+---------+-----------+
+| block                                  | 86,508  | 18,946    |
++----------------------------------------+---------+-----------+
+
+The block is about 86,500 logic cells against a planned 50,000. Most of the
+excess lies in the operand registers and selects of the MAC array, the
+working precision of the solver (18-bit operands and 32-bit accumulators) and
+the chain FIFOs, which hold 32 words of 137 bits in flops.
+
+Known limits
+------------
+
+The design does not recover from these cases:
+
+- A Gram packet cut at the tail. The beats written back before the cut
+  already hold sums, so the retried group adds the upstream group to them a
+  second time.
+- An upstream core reset during the Gram step. Gram packets carry no group
+  number, so the chain cannot realign its groups.
+- A selected clock that stops. The mux decides in the running source's clock
+  and cannot switch away from a stopped one. Only ``rst_core_n`` recovers.

@@ -62,9 +62,9 @@ left shift for n <= 0. ``satN`` clamps to N-bit two's complement. ``satV``
 clamps to ``[-(2^17 - 1), 2^17 - 1]``. The multiplier operands use the
 symmetric range so that a conjugate always fits.
 
-Every multiplier operand is 18 bits, so one 18x18 complex multiplier (four real
-multipliers) serves all operations. All products are exact, the 37-bit complex
-product ``P`` is rounded once, and each sum saturates to 32 bits.
+Every multiplier operand is 18 bits, so one complex multiplier serves all
+operations. All products are exact, the 37-bit complex product ``P`` is
+rounded once, and each sum saturates to 32 bits.
 
 Load and scaling
 ~~~~~~~~~~~~~~~~
@@ -88,8 +88,9 @@ Inverse square root
 
 For a clamped pivot d (1 to 2^30 - 1), t is the even shift that puts
 ``m = d << t`` in [2^28, 2^30), and ``s = t / 2``. A 48-entry table indexed by
-``m[29:24]`` gives the seed ``y = min(round(2^16 * sqrt(64 / (index + 0.5))),
-2^17 - 1)``. Two Newton steps follow, with ``m18 = min(round(m, 13), 2^17 - 1)``:
+``m[29:24]`` gives the seed
+``y = min(round(2^16 * sqrt(64 / (index + 0.5))), 2^17 - 1)``. Two Newton
+steps follow, with ``m18 = min(round(m, 13), 2^17 - 1)``:
 
 - ``u = min(round(y * y, 17), 2^17 - 1)``
 - ``e = sat18(round(2^32 - m18 * u, 11))``
@@ -153,17 +154,35 @@ Hardware
 +--------------------------+---------------------------------------------------+
 | ``deq_solver_elim``      | operation sequencer, interlocks, 9-stage pipeline |
 +--------------------------+---------------------------------------------------+
-| ``deq_solver_cmul``      | complex 18x18 multiplier, three stages            |
+| ``deq_solver_cmul``      | complex multiplier of three real products, two    |
+|                          | stages                                            |
 +--------------------------+---------------------------------------------------+
-| ``deq_solver_mul18``     | signed 18x18 multiplier, two stages (18x9 halves) |
+| ``deq_solver_mul18``     | signed multiplier to a carry-save pair, radix-4   |
+|                          | recoding and a full-adder tree, combinational     |
 +--------------------------+---------------------------------------------------+
 | ``deq_solver_isqrt``     | pivot clamp, seed table, Newton steps on its own  |
-|                          | ``deq_solver_mul18``, about 22 cycles             |
+|                          | ``deq_solver_mul18``                              |
 +--------------------------+---------------------------------------------------+
 | ``deq_solver_out``       | normalization, Gram bank writes, inverse packets  |
 +--------------------------+---------------------------------------------------+
 | ``deq_rf_128x64``        | the register file macro, read data registered     |
 +--------------------------+---------------------------------------------------+
+
+The complex multiplier forms ``x*y`` as ``c(a+b) - b(c+d)`` and
+``c(a+b) - a(c-d)`` from ``x = a + jb`` and ``y = c + jd``, with 19-bit
+pre-added operands, and ``x*conj(y)`` by swapping ``c+d`` and ``c-d``. The
+products are exact. Each ``deq_solver_mul18`` ends in a carry-save pair, the
+two differences are formed in carry-save form and registered, and the final
+adds take the second stage.
+
+The inverse square root keeps a 48-entry table of the squared seed beside the
+seed table, so the first Newton step needs no multiplier pass for ``y * y``.
+A result takes 20 cycles from the pivot write to ``r_k``: 3 cycles to clamp,
+normalize and look up, five multiplier passes of 3 cycles, and 2 update
+cycles.
+
+The load engine registers each returned Gram word after the noise add and the
+conjugation, before the scale shift.
 
 Working store
 ~~~~~~~~~~~~~
@@ -179,26 +198,39 @@ read data is registered in the wrapper, two cycles after the read.
 Elimination pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
-One operation issues a cycle in the order of the algorithm. The store read is
-issued with it; the write of the result comes 8 cycles later.
+One operation issues a cycle in the order of the algorithm. The write of the
+result comes 8 cycles after the issue. The scaling operations (column of L,
+row of X) read their operand at issue, and the other operations read their
+accumulator in S4, so both reads return just where the pipeline needs them.
 
-+-------+-----------------------------------------------------------------------------------------+
-| stage | work                                                                                    |
-+=======+=========================================================================================+
-| S0    | issue check, store read                                                                 |
-+-------+-----------------------------------------------------------------------------------------+
-| S1    | V1/V2 operand select and conjugate                                                      |
-+-------+-----------------------------------------------------------------------------------------+
-| S2    | read data; operand normalization for the scaling operations                             |
-+-------+-----------------------------------------------------------------------------------------+
-| S3-S5 | complex multiply; inverse accumulator rescale in S5                                     |
-+-------+-----------------------------------------------------------------------------------------+
-| S6    | product alignment (barrel shift of ``P << 14``, 34-bit clamp)                           |
-+-------+-----------------------------------------------------------------------------------------+
-| S7    | add with the rounding bit as carry, or V1/V2 capture                                    |
-+-------+-----------------------------------------------------------------------------------------+
-| S8    | 32-bit saturation, store write, pivot to the inverse square root, row and output maxima |
-+-------+-----------------------------------------------------------------------------------------+
++-------+---------------------------------------------------------------------+
+| stage | work                                                                |
++=======+=====================================================================+
+| S0    | issue check, operand read of a scaling operation                    |
++-------+---------------------------------------------------------------------+
+| S1    | normalization shift amount, one copy for each half of each          |
+|       | component                                                           |
++-------+---------------------------------------------------------------------+
+| S2    | read data, V1/V2 operand select, normalization shift                |
++-------+---------------------------------------------------------------------+
+| S3    | operand rounding and clamp, pre-adds, multiplier operands           |
++-------+---------------------------------------------------------------------+
+| S4    | multiplier trees and carry-save differences, accumulator read       |
++-------+---------------------------------------------------------------------+
+| S5    | final adds of the complex product                                   |
++-------+---------------------------------------------------------------------+
+| S6    | product alignment (barrel shift of ``P << 14``, 34-bit clamp),      |
+|       | accumulator rescale, round bits                                     |
++-------+---------------------------------------------------------------------+
+| S7    | add with the round bits as carries, or V1/V2 capture                |
++-------+---------------------------------------------------------------------+
+| S8    | 32-bit saturation, store write, pivot to the inverse square root,   |
+|       | row and output maxima                                               |
++-------+---------------------------------------------------------------------+
+
+The row and output maxima are kept as the OR of the result magnitudes,
+because only their bit length is used. The row register starts at 2^18, the
+implicit ``B_kk``.
 
 The issue stage holds an operation until its inputs exist, so the results do
 not depend on timing:
@@ -208,11 +240,13 @@ not depend on timing:
 - a valid bit per V1 and V2 entry, cleared when the step starts its column or
   row and set at capture;
 - the scaling operations wait for ``r_k`` of their own step;
-- the first row-of-X operation waits until no write to row k of B is pending,
-  because ``q_k`` needs the finished row maximum.
+- the row-of-X operations wait until no write to row k of B is pending,
+  because ``q_k`` needs the finished row maximum;
+- a scaling operation waits while the operation in S4 uses the read port.
 
-The interlocks cost about 9 cycles a group. The inverse square root of the
-next pivot (about 22 cycles) starts with the first result of a step and is
+The operand read of a scaling operation is made whether or not the operation
+issues, so the read enable does not wait for the interlocks. The inverse
+square root of the next pivot starts with the first result of a step and is
 hidden behind the other 42 operations of the step.
 
 Group sequence
@@ -220,8 +254,9 @@ Group sequence
 
 1. Scan: the 8 diagonal entries of group g are read once
    ``sum_groups_done > g``. This can run during the previous elimination.
-2. Fill: the 36 entries are read (one a cycle), scaled and written to the
-   store. The write of entry 0 starts the first inverse square root.
+2. Fill, once the scan is done and the previous elimination has ended: the 36
+   entries are read (one a cycle), scaled and written to the store. The write
+   of entry 0 starts the first inverse square root.
 3. Elimination, once the output of the previous group has finished its store
    reads.
 4. Hand-off: E and the shift are formed, the exponent table is written and
@@ -233,14 +268,16 @@ Group sequence
    counts a group when its ninth beat is released.
 
 The output of group g overlaps the fill of group g+1. When both want one
-macro in a cycle the output write goes first. Every refused request is held
-unchanged. At a single node the packet is not offered and only the writes
-gate the release.
+macro in a cycle the output write goes first, unless the load read was
+refused in the cycle before. A refused load read keeps its macro until it is
+granted, and every refused request is held unchanged. At a single node the
+packet is not offered and only the writes gate the release.
 
-A group takes 406 to 409 cycles in the unit bench (measured between exponent
-writes, with the sums present). The fill takes 42 cycles and hides the first
-inverse square root. The elimination takes 362 cycles (344 issue cycles, about
-9 interlock stalls and the 9-cycle drain), and the hand-off 3.
+A group takes 409 cycles in every case of the unit testbench, measured between
+exponent writes with the sums present. The elimination issues 344 operations.
+The rest is interlock stalls, the drain of the 9-stage pipeline, the hand-off
+and the part of the fill that the output of the previous group does not
+hide.
 
 Bank words and packets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -330,11 +367,11 @@ runs every case.
 +-----------------+--------+--------+---------+------------+-----------------+
 | case            | role   | groups | grants  | floor hits | result          |
 +=================+========+========+=========+============+=================+
-| tail_granted    | tail   | 6      | always  | 0          | pass, 406 cycles|
+| tail_granted    | tail   | 6      | always  | 0          | pass, 409 cycles|
 +-----------------+--------+--------+---------+------------+-----------------+
-| tail_refused    | tail   | 4      | random  | 3          | pass, 407 cycles|
+| tail_refused    | tail   | 4      | random  | 3          | pass, 409 cycles|
 +-----------------+--------+--------+---------+------------+-----------------+
-| tail_mixed      | tail   | 8      | random  | 4          | pass, 408 cycles|
+| tail_mixed      | tail   | 8      | random  | 4          | pass, 409 cycles|
 +-----------------+--------+--------+---------+------------+-----------------+
 | single_singular | single | 3      | random  | 2          | pass, 409 cycles|
 +-----------------+--------+--------+---------+------------+-----------------+
@@ -345,27 +382,32 @@ every case fails on that entry.
 Size
 ----
 
-``yosys`` with ``read_slang`` and ``synth -top deq_solver`` (register file and
-ICG as black boxes) gives 31,189 generic cells. Mapped to the ASAP7 RVT cells
-by ABC it is 28,034 cells, 2,984 of them flops. By unit, in generic cells:
+The first synthesis of the block, at ASAP7 SS, counts 17,872 logic cells in
+the solver (registers included, buffers and ties aside), 2,848 of them
+registers. By module, with buffers:
 
-+---------------------------------+--------+
-| unit                            | cells  |
-+=================================+========+
-| complex multiplier              | 9,421  |
-+---------------------------------+--------+
-| rest of the elimination engine  | 9,281  |
-+---------------------------------+--------+
-| output engine                   | 4,033  |
-+---------------------------------+--------+
-| inverse square root (of which   | 3,609  |
-| 2,244 in its multiplier)        |        |
-+---------------------------------+--------+
-| load engine                     | 2,792  |
-+---------------------------------+--------+
++---------------------------------------------+--------+
+| module                                      | cells  |
++=============================================+========+
+| elimination engine, multiplier aside        | 7,367  |
++---------------------------------------------+--------+
+| complex multiplier                          | 2,899  |
++---------------------------------------------+--------+
+| load engine                                 | 2,441  |
++---------------------------------------------+--------+
+| inverse square root, with its multiplier    | 2,343  |
++---------------------------------------------+--------+
+| output engine                               | 1,890  |
++---------------------------------------------+--------+
+| register file wrapper                       | 230    |
++---------------------------------------------+--------+
+| group sequence, port sharing, exponent      | 737    |
++---------------------------------------------+--------+
+| solver                                      | 17,907 |
++---------------------------------------------+--------+
 
-This is about three times the solver's planned share, and it must come down
-before RTL freeze. The largest items are the five 18x18 multipliers, the
-operand registers with their 16-way selects, and the five barrel shifters
-(operand normalization, product alignment, accumulator rescale, output
-mantissa, input scale).
+The largest items are the multipliers (three of 19x18 bits in the complex
+multiplier, one of 18x18 in the inverse square root), the operand registers with
+their 16-way selects, and the barrel shifters (operand normalization, product
+alignment, accumulator rescale, output mantissa, input scale), whose widths
+follow from the working precision.

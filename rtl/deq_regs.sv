@@ -70,10 +70,11 @@ module deq_regs
     .rst_out_n (core_rst_h_n)
   );
 
+  // Cleared by the core reset alone, so an AHB reset by itself records no CORE_RESET event.
   deq_sync u_core_running_sync (
     .clk   (hclk),
-    .rst_n (rst_ahb_n),
-    .d     (core_rst_h_n),
+    .rst_n (core_rst_h_n),
+    .d     (1'b1),
     .q     (core_running_h)
   );
 

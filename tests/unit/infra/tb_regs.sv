@@ -294,7 +294,8 @@ module tb_regs;
     check_word(ADDR_CLK_SWITCH, 0, "CLK_SWITCH reset");
     check_word(ADDR_SLOTS, 0, "SLOTS reset");
     read_word(ADDR_EVENTS, value);
-    if (value !== 32'h80) fail($sformatf("EVENTS after power-up reset %08h, expected CORE_RESET only", value));
+    // The core reset ended before the registers' reset, so no event was recorded.
+    if (value !== 32'h00) fail($sformatf("EVENTS after power-up reset %08h, expected none", value));
     write_word(ADDR_EVENTS, 32'hFF);
     check_word(ADDR_EVENTS, 0, "EVENTS cleared");
     if (cfg !== CFG_RESET) fail("core configuration not at its reset value");
@@ -401,6 +402,8 @@ module tb_regs;
     if (hrdata !== 32'd64) fail($sformatf("first-cycle read after AHB reset returned %08h", hrdata));
     if (cfg !== second_cfg) fail("core configuration lost on an AHB reset");
     check_cfg_fields(CFG_RESET, "after AHB reset");
+    read_word(ADDR_EVENTS, value);
+    if (value[7] !== 1'b0) fail($sformatf("EVENTS after an AHB reset alone %08h, CORE_RESET set", value));
 
     // Core reset alone reloads the committed copy; after an AHB reset with no commit it is the
     // reset value
