@@ -8,6 +8,7 @@ module deq_rst_sync (
 
   logic first_stage;
   logic second_stage;
+  logic functional_mode;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -19,7 +20,21 @@ module deq_rst_sync (
     end
   end
 
-  // Scan bypass: in test mode the domain follows the pin, so the reset is controllable.
-  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+  // SCAN BYPASS
+  // In test mode the domain follows the pin, so the reset is controllable. The
+  // select is built from kit cells, so that case analysis on test_mode blocks
+  // the pin's path in the functional modes however synthesis maps the rest.
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (rst_out_n)
+  );
 
 endmodule
