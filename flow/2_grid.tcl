@@ -36,6 +36,9 @@ add_pdn_stripe -grid macros -layer M6 -width [lindex $macro_strap_m6 0] \
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch 0.078
+# A narrow macro can sit between two M9 straps of one net, so the macro straps
+# also climb to the M8 mesh, which crosses every macro.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 pdngen
 
 # SUPPLY CHECKS

@@ -6,6 +6,18 @@ load_timing
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+
+# ELECTRICAL REPAIR
+# High-fanout nets, slew and capacitance are mended before the cells are legalized.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Paths are repaired against ideal clocks here; the tree's own skew is taken
+# up after clock tree synthesis.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

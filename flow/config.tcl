@@ -14,8 +14,8 @@ set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 # FLOORPLAN
 # The outline is frozen at RTL freeze from the first routed pass. Until then
 # it follows the area estimate of the floorplan document.
-set core_width 205.0
-set core_height 198.0
+set core_width 240.0
+set core_height 232.0
 set core_margin 2.16
 set site asap7sc7p5t
 set macro_grid 2.16                     ;# row height and M4 pitch in step
@@ -38,8 +38,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
 set mesh_width 1.6
-set mesh_pitch 10.8
-set mesh_offset 5.4
+set mesh_pitch 8.64
+set mesh_offset 4.32
 set core_strap_m5 {0.12 10.8 2.7}       ;# width pitch offset
 set macro_strap_m5 {0.12 2.16 1.08}
 set macro_strap_m6 {0.288 4.32 2.16}

@@ -48,14 +48,32 @@ proc read_constraints {files} {
   }
 }
 
+# Ports that check_setup may name, each for a stated reason. The three
+# resets are asynchronous and bounded by set_max_delay alone, with no input
+# delay. clk_core_out is the forwarded clock; its edge is held to the core's
+# mean clock arrival by the clock measurement, not by an output delay.
+set exempt_faults {
+  {There are 3 input ports missing set_input_delay.}
+  {There is 1 output port missing set_output_delay.}
+  {There is 1 unconstrained endpoint.}
+  rst_core_n rst_up_n rst_dn_n clk_core_out
+}
+
 proc check_constraints {} {
   set report [file join $::out_dir reports check_setup.rpt]
   check_setup -verbose > $report
   set handle [open $report]
-  set faults [string trim [read $handle]]
+  set lines [split [string trim [read $handle]] "\n"]
   close $handle
-  if {$faults ne ""} {
-    puts $faults
+  set faults {}
+  foreach line $lines {
+    set text [string trim [regsub {^Warning: } [string trim $line] ""]]
+    if {$text ne "" && [lsearch -exact $::exempt_faults $text] < 0} {
+      lappend faults $line
+    }
+  }
+  if {[llength $faults] > 0} {
+    puts [join $lines "\n"]
     error "check_setup found faults, see $report"
   }
 }
