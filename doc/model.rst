@@ -127,6 +127,9 @@ because the flag belongs to the node that solves.
 +-----------------+-------------+--------+---------+-------+-------+--------+------------+
 | two_slots       | 2 of 3      | 2      | 1       | 2     | fast  | 10/10  | 16-QAM     |
 +-----------------+-------------+--------+---------+-------+-------+--------+------------+
+| tail_groups     | 3 of 3      | 24     | 1       | 1     | fast  | 10/10  | QPSK,      |
+|                 |             |        |         |       |       |        | 30 dB      |
++-----------------+-------------+--------+---------+-------+-------+--------+------------+
 
 A single node carries 8 layers on 4 antennas, so half the eigenvalues of its
 regularized Gram matrix are the noise variance alone. The inverse's exponent

@@ -119,9 +119,10 @@ Runs
 | ``slow``         | slow_stream         | Middle node in slow mode; measures the slow  |                       |
 |                  |                     | pass-through.                                |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
-| ``switch``       | two_slots           | Switch toward a stopped clk_fast: refused,   | R1, R3, N2            |
-|                  |                     | SWITCH_REFUSED set, every clk_core_out edge  |                       |
-|                  |                     | still from clk_slow. Slow to fast before     |                       |
+| ``switch``       | two_slots           | Switch toward a stopped clk_fast, twice:     | R1, R3, N2            |
+|                  |                     | refused, SWITCH_REFUSED set, SWITCH_BUSY     |                       |
+|                  |                     | low again, every clk_core_out edge still     |                       |
+|                  |                     | from clk_slow. Slow to fast before           |                       |
 |                  |                     | slot 1, fast to slow in the gap after it,    |                       |
 |                  |                     | slow to fast after slot 2, each at a random  |                       |
 |                  |                     | phase and measured. rst_ahb_n alone in the   |                       |
@@ -129,7 +130,10 @@ Runs
 |                  |                     | cycle after it; the source stays fast over   |                       |
 |                  |                     | the following gap and slot 2 runs on the     |                       |
 |                  |                     | kept configuration. Links held back during   |                       |
-|                  |                     | the second switch; both slots compared.      |                       |
+|                  |                     | the second switch. A switch request in the   |                       |
+|                  |                     | middle of slot 2, on clk_slow with the core  |                       |
+|                  |                     | busy, is refused the same way. Both slots    |                       |
+|                  |                     | compared.                                    |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
 | ``resets``       | two_slots, 3 copies | Six slots, one disturbance each (below).     | R2, R5, N3, N4, N5    |
 +------------------+---------------------+----------------------------------------------+-----------------------+
@@ -138,13 +142,17 @@ Runs
 |                  |                     | stopped and both link resets held. The       |                       |
 |                  |                     | stopped ports must show ``tready`` and       |                       |
 |                  |                     | ``tvalid`` low at every hclk edge. Gaps and  |                       |
-|                  |                     | backpressure of 10%.                         |                       |
+|                  |                     | backpressure of 10%. Stray data packets on   |                       |
+|                  |                     | ``dn_rx`` before the head's first inverse    |                       |
+|                  |                     | (see Framing checks).                        |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
 | ``deep``         | deep_lead           | 27 groups in slow mode. Upstream data is     | R10                   |
 |                  |                     | held back until the front end has refused    |                       |
 |                  |                     | data beats for 200 cycles, which must happen |                       |
 |                  |                     | after at least 256 tones. Every beat is then |                       |
 |                  |                     | compared, so no partial may be overwritten.  |                       |
+|                  |                     | Upstream Gram groups 0 and 9 are cut (see    |                       |
+|                  |                     | Framing checks).                             |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
 | ``singular``     | singular            | Single node, zero noise variance: exact      | M2                    |
 |                  |                     | output and EVENTS.PIVOT_FLOOR set. Link      |                       |
@@ -160,7 +168,11 @@ Runs
 |                  |                     | first cycle after rst_ahb_n, then one slot.  |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
 | ``backpressure`` | two_slots,          | 30% idle cycles on every input stream and    |                       |
-|                  | workload_tail       | 30% ``tready`` low on every output stream.   |                       |
+|                  | workload_tail,      | 30% ``tready`` low on every output stream.   |                       |
+|                  | tail_groups         | In tail_groups (24 groups at the tail)       |                       |
+|                  |                     | ``up_tx_tready`` is low 80% of the time, so  |                       |
+|                  |                     | the solver's inverse writes of one group     |                       |
+|                  |                     | meet the reads of the next.                  |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
 
 Reset run
@@ -198,6 +210,29 @@ them one at a time. The dn_tx comparison is done per slot after the slot.
 | 5    | ``rst_ahb_n`` in the data step, with a write in the | the write is taken; registers at their reset  |
 |      | first hclk cycle after it                           | values; every beat; SLOTS 2                   |
 +------+-----------------------------------------------------+-----------------------------------------------+
+
+Framing checks
+~~~~~~~~~~~~~~
+
+Two runs break the framing of a received stream on purpose.
+
+In ``head_single`` the head's inverse return is held back until its first
+Gram group has left. The bench then offers data packets on ``dn_rx``, one
+beat at a time, and clears EVENTS between the beats. A data packet has no
+place on ``dn_rx``, so its beat 0 must set FRAMING. Beat 1 of a well-formed
+packet must then be dropped without an event, and a beat 1 whose tone number
+differs from that of beat 0 must set FRAMING again. The inverse groups follow
+and every beat is compared.
+
+In ``deep`` the upstream Gram packets of groups 9 and 0 are cut after 13 and
+5 beats by a repeated beat, and the whole packet follows. The node must send
+the beats it has added, close the packet on ``dn_tx`` with zero beats that
+carry the error mark up to beat 17, read its local group again and add it to
+the whole packet. The expected ``dn_tx`` stream is extended with these beats
+and compared in full, and EVENTS.FRAMING must be set at the end of the slot.
+A Gram packet closed with abort beats does not count as a group sent
+downstream, so the inverse of that group is still held back, as the
+downstream node would drop the packet.
 
 Figures
 -------
@@ -270,10 +305,31 @@ other clock phases. All twelve take about 8 s in Verilator, after a build of abo
 We made three checks fail on purpose. A flipped bit in one expected Gram beat
 gave one Gram mismatch on ``dn_tx``. A design stand-in that withdrew
 ``dn_tx_tvalid`` while ``tready`` was low tripped the stream rule, and one
-that ended an ERROR after one cycle tripped the AHB-Lite rule.
+that ended an ERROR after one cycle tripped the AHB-Lite rule. The
+framing and switch checks were each seen to fail on a design with one fault
+put in: a refusal toggle on the slow side that never returns to 0
+(``switch``), a tone register of the ``dn_rx`` framing check with one bit
+stuck at 1 (``head_single``), and a Gram reader that never leaves its flush
+after a cut packet (``deep``, which then stops on its time limit).
 
 Not checked at the ports
 ------------------------
+
+- The group exponent that the filter step writes into the weight store
+  (bits 55 to 48 of each weight word) is never read back: the data step takes
+  only bits 47 to 0, and the exponent on ``eq_tuser`` comes from the chain
+  adder's own table. A fault in the exponent register of the MAC array
+  therefore changes no port.
+- The solver shares each Gram macro between the reads of the next group and
+  the inverse writes of the previous one, and a refused read keeps its macro
+  first. A fault in that choice only delays one of the two by a cycle, which
+  changes when an inverse beat leaves but not its value, so the beat-by-beat
+  comparison does not see it. The ``tail_groups`` slot of the
+  ``backpressure`` run exercises the sharing.
+- A carry-save fault in the low bits of the solver's complex products
+  (around bit 8 of 37) is removed by the rounding to 12-bit mantissas in the
+  cases we have. It shows only where a result lies next to a rounding
+  boundary.
 
 - The alignment of ``clk_core_out`` with the core's own clock arrival (N1) is
   a property of the clock tree. In zero-delay simulation both edges coincide,

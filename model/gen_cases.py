@@ -45,6 +45,7 @@ CASES = [
     Case("deep_lead", 106, nodes=3, position=2, groups=27, symbols=1, clock=CLOCK_SLOW),
     Case("singular", 107, nodes=1, position=1, groups=1, symbols=1, noise_var=0, filter_shift=0),
     Case("two_slots", 108, nodes=3, position=2, groups=2, symbols=1, slots=2, modulation="16qam"),
+    Case("tail_groups", 109, nodes=3, position=3, groups=24, symbols=1, snr_db=30.0),
 ]
 
 

@@ -85,6 +85,16 @@ module deq_tb_axis_sink #(
     expect_count = expect_count + number;
   endtask
 
+  // Inserts an expected beat before beat index, moving the later beats up by one.
+  task automatic insert(input int index, input logic [WIDTH-1:0] beat);
+    if (expect_count >= DEPTH)
+      $fatal(1, "%m: no room to insert a beat");
+    for (int i = expect_count; i > index; i--)
+      expected[i] = expected[i - 1];
+    expected[index] = beat;
+    expect_count = expect_count + 1;
+  endtask
+
   function automatic void summary();
     if (DATA == 128)
       $display("%s: %0d beats received, %0d mismatched (Gram %0d, inverse %0d, data %0d)", NAME, count,

@@ -24,6 +24,9 @@ module deq_tb_axis_source #(
   int     gap_percent;    // chance of an idle cycle between beats
   bit     paused;
   longint cycles;
+  bit               extra_pending;  // a directed beat outside the file waits to be offered
+  bit               extra_on;       // the beat on the port is that directed beat
+  logic [WIDTH-1:0] extra_beat;
   realtime drive_delay = 0.05;
 
   initial begin
@@ -33,6 +36,8 @@ module deq_tb_axis_source #(
     gap_percent = 0;
     paused = 0;
     cycles = 0;
+    extra_pending = 0;
+    extra_on = 0;
     tvalid = 1'b0;
     tdata = '0;
     tuser = '0;
@@ -57,6 +62,24 @@ module deq_tb_axis_source #(
     count = count + number;
   endtask
 
+  // Inserts a beat before beat index, moving the later beats up by one.
+  task automatic insert(input int index, input logic [WIDTH-1:0] beat);
+    if (count >= DEPTH)
+      $fatal(1, "%m: no room to insert a beat");
+    for (int i = count; i > index; i--)
+      beats[i] = beats[i - 1];
+    beats[index] = beat;
+    count = count + 1;
+  endtask
+
+  // Offers one beat that is not in the file as soon as the port is free, and returns when it has
+  // moved. It does not count as sent.
+  task automatic send_extra(input logic [WIDTH-1:0] beat);
+    extra_beat = beat;
+    extra_pending = 1;
+    wait (!extra_pending);
+  endtask
+
   function automatic logic [7:0] user_of(input int index);
     return beats[index][DATA +: 8];
   endfunction
@@ -71,14 +94,23 @@ module deq_tb_axis_source #(
     logic moved;
     cycles = cycles + 1;
     moved = tvalid && tready;
-    if (moved) begin
+    if (moved && extra_on) begin
+      extra_on = 0;
+      extra_pending = 0;
+    end else if (moved) begin
       accept_time[sent] = $realtime;
       accept_cycle[sent] = cycles;
       sent = sent + 1;
     end
     #(drive_delay);
     if (moved || !tvalid) begin
-      if (!paused && sent < count && sent < limit && $urandom_range(99) >= gap_percent) begin
+      if (extra_pending && !extra_on) begin
+        tdata = extra_beat[DATA-1:0];
+        tuser = extra_beat[DATA +: 8];
+        tlast = extra_beat[DATA + 8];
+        tvalid = 1'b1;
+        extra_on = 1;
+      end else if (!paused && sent < count && sent < limit && $urandom_range(99) >= gap_percent) begin
         tdata = beats[sent][DATA-1:0];
         tuser = beats[sent][DATA +: 8];
         tlast = beats[sent][DATA + 8];

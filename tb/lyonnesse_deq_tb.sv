@@ -613,9 +613,18 @@ module lyonnesse_deq_tb;
     return (a < b) ? a : b;
   endfunction
 
+  // A Gram packet closed with abort beats does not count, because the downstream node drops it.
+  bit dn_gram_aborted = 0;
+
   always @(posedge clk_dn)
-    if (dn_tx_tvalid && dn_tx_tready && dn_tx_tlast && dn_tx_tuser[1:0] == KIND_GRAM)
-      dn_gram_left = dn_gram_left + 1;
+    if (dn_tx_tvalid && dn_tx_tready && dn_tx_tuser[1:0] == KIND_GRAM) begin
+      if (dn_tx_tuser[2] && dn_tx_tdata == '0)
+        dn_gram_aborted = 1;
+      if (dn_tx_tlast && !dn_gram_aborted)
+        dn_gram_left = dn_gram_left + 1;
+      if (dn_tx_tlast)
+        dn_gram_aborted = 0;
+    end
 
   // A full alignment buffer shows as the front end refusing data beats for a long time.
   int fe_refused_cycles = 0;
@@ -659,21 +668,26 @@ module lyonnesse_deq_tb;
     reg_write(REG_CLK_SWITCH, {31'h0, fast});
     written = ahb.list_done_time[0];
     arrived = 0;
+    // The inner fork keeps disable fork away from threads that the run started before.
     fork
       begin
-        forever begin
-          @(posedge clk_core_out);
-          #0.002;
-          if (clock_monitor.last_source == (fast ? clock_monitor.SOURCE_FAST : clock_monitor.SOURCE_SLOW)) begin
-            seen = clock_monitor.last_rise;
-            arrived = 1;
-            break;
+        fork
+          begin
+            forever begin
+              @(posedge clk_core_out);
+              #0.002;
+              if (clock_monitor.last_source == (fast ? clock_monitor.SOURCE_FAST : clock_monitor.SOURCE_SLOW)) begin
+                seen = clock_monitor.last_rise;
+                arrived = 1;
+                break;
+              end
+            end
           end
-        end
+          #(40 * slow_period);
+        join_any
+        disable fork;
       end
-      #(40 * slow_period);
-    join_any
-    disable fork;
+    join
     if (!arrived) begin
       fail($sformatf("no clk_core_out edge from the %s clock within 40 slow cycles of the switch",
                      fast ? "fast" : "slow"));
@@ -853,17 +867,22 @@ module lyonnesse_deq_tb;
     eq_sink.hold = 0;
   endtask
 
+  bit expect_framing = 0;  // the run breaks the framing of a received stream on purpose
+
   // Plays the loaded case from configuration to its last beat and checks the slot and events.
-  task automatic play_case(input int fe_gap, input int link_gap, input int stall, input realtime limit);
+  task automatic play_case(input int fe_gap, input int link_gap, input int stall, input realtime limit,
+                           input int up_tx_stall = -1);
     logic [31:0] slots_before;
     reg_read(REG_SLOTS, slots_before);
     configure_node();
     clear_events();
     release_streams(fe_gap, link_gap, stall);
+    if (up_tx_stall >= 0)
+      up_sink.stall_percent = up_tx_stall;
     wait_slots(case_slots, limit);
     #(200);
     wait_idle(slots_before[15:0] + case_slots);
-    check_events(8'h1C, {3'b000, 1'b0, 1'b0, case_config[14][0], 2'b00}, {"events after ", case_name});
+    check_events(8'h1C, {3'b000, expect_framing, 1'b0, case_config[14][0], 2'b00}, {"events after ", case_name});
   endtask
 
   // RUNS
@@ -982,6 +1001,10 @@ module lyonnesse_deq_tb;
       fail("rst_up_n released with clk_up stopped");
     watch_up_stopped = 1;
     load_case("head");
+    dn_hold = 1;
+    fork
+      stray_packets_on_dn_rx();
+    join_none
     play_case(0, 10, 10, slot_limit);
 
     rst_dn_n = 1'b0;
@@ -992,6 +1015,79 @@ module lyonnesse_deq_tb;
     play_case(10, 0, 10, slot_limit);
   endtask
 
+  // FRAMING OF THE RECEIVED STREAMS
+  // A data packet has no place on dn_rx. Its beat 0 is discarded with a FRAMING event and the rest
+  // of a well-formed packet is discarded quietly, while a beat 1 whose tone differs from beat 0
+  // breaks the framing. EVENTS is cleared between the beats, so each beat's own event is seen.
+  function automatic logic [139:0] data_beat(input int tone, input int beat);
+    logic [7:0] user;
+    user = {4'(tone), 1'(beat), 1'b0, 2'(KIND_DATA)};
+    return {3'b000, beat == 1, user, {4{$urandom()}}};
+  endfunction
+
+  task automatic stray_packets_on_dn_rx();
+    wait (dn_gram_left >= 1);
+    dn_source.send_extra(data_beat(1, 0));
+    reg_wait(REG_EVENTS, 32'h1 << EVENT_FRAMING, 32'h1 << EVENT_FRAMING, 400.0,
+             "FRAMING for a data packet on dn_rx");
+    reg_write(REG_EVENTS, 32'h1 << EVENT_FRAMING);
+    dn_source.send_extra(data_beat(1, 1));
+    #(200);
+    check_events(8'h10, 8'h00, "beat 1 of a well-formed data packet on dn_rx");
+
+    dn_source.send_extra(data_beat(1, 0));
+    reg_wait(REG_EVENTS, 32'h1 << EVENT_FRAMING, 32'h1 << EVENT_FRAMING, 400.0,
+             "FRAMING for a second data packet on dn_rx");
+    reg_write(REG_EVENTS, 32'h1 << EVENT_FRAMING);
+    dn_source.send_extra(data_beat(5, 1));
+    reg_wait(REG_EVENTS, 32'h1 << EVENT_FRAMING, 32'h1 << EVENT_FRAMING, 400.0,
+             "FRAMING for a beat 1 with another tone than its beat 0");
+    clear_events();
+    dn_hold = 0;
+  endtask
+
+  // An upstream Gram packet of the group is cut after the given number of beats by a repeated beat,
+  // and the whole group follows. The node must close its own cut packet on dn_tx with zero beats
+  // carrying the error mark, read its local group again and add it to the whole packet.
+  function automatic int gram_packet_start(input int group, input bit upstream);
+    int packets;
+    packets = 0;
+    for (int i = 0; i < (upstream ? up_source.count : dn_sink.expect_count); i++) begin
+      logic [7:0] user;
+      bit         last;
+      user = upstream ? up_source.user_of(i) : dn_sink.expected[i][135:128];
+      last = upstream ? up_source.last_of(i) : dn_sink.expected[i][136];
+      if (user[1:0] == KIND_GRAM && user[7:3] == 5'd0 && packets == group)
+        return i;
+      if (user[1:0] == KIND_GRAM && last)
+        packets = packets + 1;
+    end
+    $fatal(1, "Gram group %0d not found", group);
+    return -1;
+  endfunction
+
+  task automatic cut_upstream_gram(input int group, input int beats);
+    int          up_first;
+    int          dn_first;
+    logic [139:0] kept [18];
+    up_first = gram_packet_start(group, 1);
+    dn_first = gram_packet_start(group, 0);
+    for (int k = 0; k < beats; k++)
+      kept[k] = up_source.beats[up_first + k];
+    up_source.insert(up_first, kept[beats - 1]);
+    for (int k = beats - 1; k >= 0; k--)
+      up_source.insert(up_first, kept[k]);
+    for (int k = 0; k < beats; k++)
+      kept[k] = dn_sink.expected[dn_first + k];
+    for (int k = 17; k >= beats; k--)
+      dn_sink.insert(dn_first, {3'b000, k == 17, 5'(k), 1'b1, 2'(KIND_GRAM), 128'h0});
+    for (int k = beats - 1; k >= 0; k--)
+      dn_sink.insert(dn_first, kept[k]);
+    up_per_slot = up_per_slot + beats + 1;
+    dn_tx_per_slot = dn_tx_per_slot + 18;
+    prepare_gating();
+  endtask
+
   // DEEP ALIGNMENT LEAD
   // Upstream data is held back until the front end has stopped taking data beats, so the node
   // runs more than 256 tones ahead of its upstream neighbour.
@@ -999,6 +1095,9 @@ module lyonnesse_deq_tb;
     start_up();
     hold_data_for_stall = 1;
     load_case("deep_lead");
+    cut_upstream_gram(9, 13);
+    cut_upstream_gram(0, 5);
+    expect_framing = 1;
     play_case(0, 0, 0, slot_limit);
     if (!stall_seen)
       fail("the front end never stopped taking data beats");
@@ -1023,6 +1122,11 @@ module lyonnesse_deq_tb;
     play_case(30, 30, 30, slot_limit);
     load_case("workload_tail");
     play_case(30, 30, 30, slot_limit);
+
+    // Many groups at the tail, with up_tx mostly refused, so the solver's inverse writes of one
+    // group meet the reads of the next and the upstream Gram writes in the same macros
+    load_case("tail_groups");
+    play_case(30, 30, 30, slot_limit, 80);
   endtask
 
   // REGISTER ACCESS
@@ -1196,7 +1300,8 @@ module lyonnesse_deq_tb;
   endtask
 
   // CLOCK SWITCHING
-  // Counts clk_core_out edges that came from the wrong source over a time window.
+  // Counts clk_core_out edges over a time window that no edge of the given source explains. An edge
+  // where both sources rise together passes for either.
   task automatic watch_source(input bit fast, input realtime duration, input string what);
     realtime stop;
     int      wrong;
@@ -1205,11 +1310,22 @@ module lyonnesse_deq_tb;
     while ($realtime < stop) begin
       @(posedge clk_core_out);
       #0.002;
-      if (clock_monitor.last_source != (fast ? clock_monitor.SOURCE_FAST : clock_monitor.SOURCE_SLOW))
+      if ((fast ? clock_monitor.fast_rise : clock_monitor.slow_rise) != clock_monitor.last_rise)
         wrong = wrong + 1;
     end
     if (wrong > 0)
       fail($sformatf("%s: %0d clk_core_out edges not from clk_%s", what, wrong, fast ? "fast" : "slow"));
+  endtask
+
+  // A switch toward clk_fast that the slow side must refuse: SWITCH_REFUSED set, SWITCH_BUSY low
+  // again, the source and every clk_core_out edge still from clk_slow.
+  task automatic refused_switch(input string what);
+    clear_events();
+    reg_write(REG_CLK_SWITCH, 32'h1);
+    reg_wait(REG_EVENTS, 32'h1 << EVENT_SWITCH_REFUSED, 32'h1 << EVENT_SWITCH_REFUSED, 400.0, what);
+    expect_read(REG_STATUS, (32'h1 << STATUS_SWITCH_BUSY) | (32'h1 << STATUS_CLK_SOURCE), 32'h0, what);
+    check_events(8'h02, 8'h00, what);
+    watch_source(0, 20 * hclk_period, what);
   endtask
 
   task automatic run_switch();
@@ -1228,6 +1344,7 @@ module lyonnesse_deq_tb;
     watch_source(0, 30 * hclk_period, "switch toward a stopped clk_fast");
     check_events(8'h03, 8'h01, "switch toward a stopped clock");
     expect_read(REG_STATUS, 32'h1 << STATUS_CLK_SOURCE, 32'h0, "source after a refused switch");
+    refused_switch("second switch toward a stopped clk_fast");
     fast_running = 1;
     reg_wait(REG_STATUS, 32'h1 << STATUS_FAST_PRESENT, 32'h1 << STATUS_FAST_PRESENT, 400.0,
              "FAST_PRESENT rises when clk_fast runs");
@@ -1262,6 +1379,11 @@ module lyonnesse_deq_tb;
     #(50 * slow_period);
     dn_sink.hold = 0;
     up_sink.hold = 0;
+
+    // A request while the core runs a slot on clk_slow is refused by the slow side
+    wait (fe_source.sent >= fe_per_slot + fe_per_slot / 2);
+    expect_read(REG_STATUS, 32'h1 << STATUS_CORE_IDLE, 32'h0, "CORE_IDLE in the middle of a slot");
+    refused_switch("switch while the core is busy on clk_slow");
     wait_slots(2, slot_limit);
     wait_idle(2);
 
