@@ -31,11 +31,23 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   "$BUILD/fakeram_256x64.v" "$KIT/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   tests/unit/core/tb_core.sv > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 
+failed=0
+
 run() {
   name=$1
   shift
   "$BUILD/obj/tb_core" "$@" > "$BUILD/$name.log" 2>&1 || true
   echo "== $name: $(grep -E "FIGURE|BENCH" "$BUILD/$name.log" | tr "\n" " ")"
+  grep -q "BENCH PASS" "$BUILD/$name.log" || failed=$((failed + 1))
+}
+
+# A run that must fail: a pass here is the failure.
+run_bad() {
+  name=$1
+  shift
+  "$BUILD/obj/tb_core" "$@" > "$BUILD/$name.log" 2>&1 || true
+  echo "== $name: $(grep -E "FIGURE|BENCH" "$BUILD/$name.log" | tr "\n" " ")"
+  grep -q "BENCH FAIL" "$BUILD/$name.log" || failed=$((failed + 1))
 }
 
 run main +vectors=build/core/vec_main
@@ -47,7 +59,7 @@ run reset_in_data +vectors=build/core/vec_main +midreset=1 +slots=3
 
 # Each check must fail on a bad expected value
 for kind in 1 2 3; do
-  run corrupt_$kind +vectors=build/core/vec_main +corrupt=$kind +slots=1
+  run_bad corrupt_$kind +vectors=build/core/vec_main +corrupt=$kind +slots=1
 done
 
 # A head-node case of the reference model
@@ -55,3 +67,6 @@ if [ -d tests/cases/head ]; then
   python3 tests/unit/core/from_case.py --case tests/cases/head --out build/core/vec_head
   run model_head +vectors=build/core/vec_head +slots=1
 fi
+
+echo "core unit bench: $failed runs wrong"
+[ "$failed" -eq 0 ]
