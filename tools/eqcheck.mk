@@ -29,8 +29,21 @@ all: eqcheck
 eqcheck: $(SYNTH_NETLIST)
 	$(call eqcheck_job,synth,$(SYNTH_NETLIST),)
 
-eqcheck-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
-	$(call eqcheck_job,layout,$(LAYOUT_NETLIST),scan_out)
+# The placed netlist keeps every register of the synthesized one under its
+# name, so it is proved against that netlist register by register, and the
+# synthesized netlist against the RTL. A direct search from the RTL found no
+# register pairing in 900 s once scan and repair had changed the netlist.
+eqcheck-layout: $(LAYOUT_NETLIST) eqcheck
+	rm -rf build/eqcheck/layout
+	mkdir -p build/eqcheck/layout/in
+	set -e; job=$$(cd build/eqcheck/layout && pwd -P); \
+	cp build/eqcheck/synth/in/ref.v.boxes $$job/in/ref.v.boxes; \
+	python3 tools/drop_ports.py $(SYNTH_NETLIST) $$job/in/golden.v $(TOP) scan_out; \
+	python3 tools/drop_ports.py $(LAYOUT_NETLIST) $$job/in/net.v $(TOP) scan_out; \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_WALL_S)|' \
+	  -e "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e 's|,\]|]|' tools/eqcheck_paired.yaml > $$job/job.yaml; \
+	cd $$job; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	tail -1 run.log; echo "eqcheck layout: exit $$status"; test $$status -eq 0
 
 # Tool-neutral names for the Makefile's own targets.
 .PHONY: equivalence equivalence-layout
