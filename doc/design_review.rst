@@ -23,8 +23,8 @@ First review
 | R2  | A synchronized rst_ahb_n lost the first  | high     | Registers use rst_ahb_n as the fabric    | bench ``ahb``, ``resets``     |
 |     | write after release.                     |          | releases it.                             |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| R3  | fe_ and eq_ were timed on clk_core, which| medium   | ``clk_core_out`` on the north edge.      | bench ``switch`` (phases at   |
-|     | no pin carried.                          |          |                                          | ``clk_core_out``)             |
+| R3  | The front-end and output ports were      | medium   | ``clk_core_out`` on the north edge.      | bench ``switch`` (phases at   |
+|     | timed on clk_core, which no pin carried. |          |                                          | ``clk_core_out``)             |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | R4  | The head forwarded the inverse into an   | high     | Head and single node forward nothing     | bench ``head_single``         |
 |     | unclocked port and the chain hung.       |          | upstream; unused ports may be unclocked. |                               |
@@ -74,9 +74,9 @@ Second review
 | id  | failing case                             | severity | fix                                      | covered by                    |
 +=====+==========================================+==========+==========================================+===============================+
 | N1  | ``clk_core_out`` was not bounded against | high     | ``clk_core_out`` is a balanced leaf of   | clock script -                |
-|     | the mean core arrival, so fe_ and eq_    |          | the clk_core tree with a stated load,    |                               |
-|     | could sign off clean and fail at the     |          | held within 80 ps of the mean arrival.   |                               |
-|     | sink by 200 ps.                          |          |                                          |                               |
+|     | the mean core arrival, so the front-end  |          | the clk_core tree with a stated load,    |                               |
+|     | and output ports could sign off clean    |          | held within 80 ps of the mean arrival.   |                               |
+|     | and fail at the sink by 200 ps.          |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | N2  | An AHB reset cleared the select register | high     | The mux holds its source and changes     | bench ``switch``              |
 |     | and moved a running fast carrier to      |          | only on a software request; clearing the |                               |
@@ -92,5 +92,7 @@ Second review
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | N5  | A core reset moved one pointer of a      | high     | Both transmit pointers reset only by the | bench ``resets``              |
 |     | transmit FIFO, so old beats were resent. |          | link reset; a core reset only stops      |                               |
-|     |                                          |          | writes and completes a started packet.   |                               |
+|     |                                          |          | writes; the beats already queued are     |                               |
+|     |                                          |          | sent once, then a started packet is      |                               |
+|     |                                          |          | completed with error marks.              |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+

@@ -597,45 +597,53 @@ Size
 ----
 
 The first synthesis, at ASAP7 SS with ``MAC_COLUMNS`` = 4, gives the cell
-counts below. They are the figures of the synthesis step of the flow, logic
-cells and registers with buffers and ties aside.
+counts below (run 1 of the run records). They are the figures of the
+synthesis step of the flow, logic cells and registers with buffers and ties
+aside, and add up to the sign-off command's count of logic cells.
 
 +----------------------------------------+---------+-----------+
 | unit                                   | cells   | registers |
 +========================================+=========+===========+
-| MAC array                              | 27,918  | 5,645     |
+| MAC array                              | 27,989  | 5,645     |
 +----------------------------------------+---------+-----------+
-| front-end input                        | 792     | 241       |
+| front-end input                        | 798     | 241       |
 +----------------------------------------+---------+-----------+
-| estimate and weight stores             | 434     | 384       |
+| estimate and weight stores             | 409     | 384       |
 +----------------------------------------+---------+-----------+
-| sequencer                              | 81      | 18        |
+| sequencer                              | 76      | 18        |
 +----------------------------------------+---------+-----------+
-| solver                                 | 17,872  | 2,848     |
+| core logic between these units         | 666     | 0         |
 +----------------------------------------+---------+-----------+
-| chain adder                            | 9,302   | 1,934     |
+| solver                                 | 17,982  | 2,848     |
 +----------------------------------------+---------+-----------+
-| chain ports, head and tail side        | 17,266  | 5,116     |
+| chain adder                            | 9,198   | 1,934     |
 +----------------------------------------+---------+-----------+
-| Gram bank                              | 5,858   | 1,323     |
+| chain ports, head and tail side        | 17,216  | 5,116     |
 +----------------------------------------+---------+-----------+
-| alignment buffer                       | 1,674   | 800       |
+| Gram bank                              | 5,935   | 1,323     |
 +----------------------------------------+---------+-----------+
-| AHB registers                          | 1,240   | 415       |
+| alignment buffer                       | 1,728   | 800       |
 +----------------------------------------+---------+-----------+
-| equalized output                       | 593     | 150       |
+| AHB registers                          | 1,265   | 415       |
 +----------------------------------------+---------+-----------+
-| clock mux                              | 180     | 70        |
+| equalized output                       | 581     | 150       |
 +----------------------------------------+---------+-----------+
-| top level and reset synchronizer       | 2,656   | 2         |
+| clock mux                              | 196     | 70        |
 +----------------------------------------+---------+-----------+
-| block                                  | 86,508  | 18,946    |
+| top level and reset synchronizer       | 2,699   | 2         |
++----------------------------------------+---------+-----------+
+| block                                  | 86,738  | 18,946    |
 +----------------------------------------+---------+-----------+
 
-The block is about 86,500 logic cells against a planned 50,000. Most of the
-excess lies in the operand registers and selects of the MAC array, the
-working precision of the solver (18-bit operands and 32-bit accumulators) and
-the chain FIFOs, which hold 32 words of 137 bits in flops.
+The block is about 86,700 logic cells against a planned 50,000. The plan
+gives a MAC column about 2,500 cells, so the array's share is about 10,000;
+it is 2.8 times that. Most of the excess lies in the operand registers and
+selects of the MAC array (about 2,400 flops and 7,000 multiplexers), the
+working precision of the solver (18-bit operands and 32-bit accumulators)
+and the chain FIFOs, which hold 32 words of 137 bits in flops. A register
+costs about three cells in ASAP7 (the flop, an inverter after its QN output
+and a hold multiplexer). Three columns would come nearest 50,000, but a tone
+would then take 12 cycles, so ``MAC_COLUMNS`` stays at 4.
 
 Known limits
 ------------

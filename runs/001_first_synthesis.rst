@@ -22,6 +22,8 @@ RTL of the commit that adds this record.
 +--------------------------+--------+-----------+
 | u_core.u_seq             | 76     | 18        |
 +--------------------------+--------+-----------+
+| u_core, between units    | 666    | 0         |
++--------------------------+--------+-----------+
 | u_solver                 | 17,982 | 2,848     |
 +--------------------------+--------+-----------+
 | u_chain_adder            | 9,198  | 1,934     |
