@@ -370,3 +370,181 @@ The chain ports' flops (1,261 a port) each take a whole chain, because a
 chain keeps to one clock, so they set the longest chain. The 342 flops with
 an asynchronous reset (the AHB registers among them) have no scan twin and
 stay out of the chains.
+
+Clock trees
+-----------
+
+The clock trees are built after placement, each from its own source:
+clk_core from the output of the mux's OR cell, and every other clock from
+its port. The modes declare clk_core as a clock generated on that output
+from clk_fast or clk_slow. Built from those constraints, the tree would
+start at the clk_fast port, treat the mux as a clock gate and delay the
+mux's own flops by about 300 ps to balance them against the core. The tree
+stage therefore declares the main mode's clocks again, with their periods,
+in a mode of its own in which clk_core starts at the mux output. The modes'
+constraints are read in the next stage, once the trees stand.
+
++---------------------------+-----------------------------------------------+
+| setting                   | value                                         |
++===========================+===============================================+
+| buffers                   | BUFx12, BUFx16f and BUFx24 in SLVT, BUFx24 at |
+|                           | the roots                                     |
++---------------------------+-----------------------------------------------+
+| leaf cluster              | 40 registers                                  |
++---------------------------+-----------------------------------------------+
+| slew at the registers     | 60 ps at SS                                   |
++---------------------------+-----------------------------------------------+
+| skew of the tree alone    | 40 ps, before routing                         |
++---------------------------+-----------------------------------------------+
+| clock wire estimate       | M5                                            |
++---------------------------+-----------------------------------------------+
+
+The macros' clock pins and the solver's registers sit behind clock gates,
+whose clock pins are sinks of the clk_core tree. The tree balances the
+branches behind the gates against the rest, so the macro clock pins need no
+treatment of their own, and their arrivals fall inside the registers'
+spread.
+
+clk_fast and clk_slow drive the mux alone. Placed in the order of their
+logic with the other north pins, they ended up to 185 um from the mux box,
+and reaching its clock gates took 115 ps of the insertion budget at SS.
+Once the mux is fenced, both pins move to the free tracks of the north edge
+right above the box, where that way takes about 80 ps.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+The tree leaves ``clk_core_out`` on the root net of clk_core, where it
+would lead the core's registers by about 190 ps. The tree stage takes the
+port off that net, which also spares the whole tree the root wire to the
+north edge (about 25 ps), and gives the port a BUFx12 SLVT buffer of its
+own. That buffer is fed from a net of the tree. The nets that arrive up to
+120 ps before the registers' mean are tried, the nearest to the port first
+and the buffer beside each net's driver, and the one that brings the port's
+edge closest to the mean is kept. The port carries the 5 fF load of the
+constraints.
+
+After the tree
+~~~~~~~~~~~~~~
+
+The next stage reads every mode's constraints with the trees built, so that
+the port budgets count from the registers' mean arrival. It then repairs
+slew and load, setup with a margin of 10 ps and hold with a margin of
+15 ps, in all six scenes (three modes at SS and FF). Routing takes about
+10 ps of hold at FF from what the estimates showed. Padding every end by
+that before routing cost 7,600 more hold buffers in a trial, so after the
+detailed route the ends under 10 ps on extracted wires are mended and
+routed again instead.
+
+Clock measurement
+~~~~~~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` measures the trees on a saved database in
+every mode at SS and FF. For each clock it takes the arrival of the rising
+edge at every flop and macro clock pin, midway between the early and the
+late arrival under the constraints' derates, counted from the clock's port
+(through the mux for clk_core). Insertion is the latest arrival, and skew
+is the latest less the earliest. The offset of ``clk_core_out`` is its
+arrival at the port less the mean over clk_core's flops. The limits are
+these:
+
++---------------------------+----------------+----------------+
+| item                      | insertion (ps) | skew (ps)      |
++===========================+================+================+
+| clk_core                  | 400            | 80             |
++---------------------------+----------------+----------------+
+| clk_up, clk_dn, hclk      | 350            | 80             |
++---------------------------+----------------+----------------+
+| ``clk_core_out`` offset   | 80             |                |
++---------------------------+----------------+----------------+
+
+The script fails on any limit missed, on a clock that is missing or reaches
+no sink, on a sink without an arrival, and on sinks that hang on the
+clock's source net, which means the clock has no tree. ``make
+layout-clocks`` runs it on the database after the tree's repair with
+placement estimates, ``make layout-clocks-final`` on the final database
+with extracted wires, and ``make layout-clocks-fails`` shows it rejecting
+the placed database and a clk_core insertion limit of 250 ps.
+
++--------------------------+--------+-----------------------+-----------------------+
+| clock                    | corner | after the tree        | routed, extracted     |
+|                          |        | (insertion, skew, ps) | (insertion, skew, ps) |
++==========================+========+=======================+=======================+
+| clk_core                 | SS     | 336.5, 26.9           | 293.4, 25.9           |
++--------------------------+--------+-----------------------+-----------------------+
+| clk_core                 | FF     | 229.3, 34.3           | 188.4, 24.8           |
++--------------------------+--------+-----------------------+-----------------------+
+| clk_up                   | SS     | 210.0, 8.5            | 174.0, 10.7           |
++--------------------------+--------+-----------------------+-----------------------+
+| clk_dn                   | SS     | 202.0, 5.7            | 163.4, 17.6           |
++--------------------------+--------+-----------------------+-----------------------+
+| hclk                     | SS     | 154.6, 7.9            | 127.4, 10.0           |
++--------------------------+--------+-----------------------+-----------------------+
+| ``clk_core_out`` offset  | SS     | +12.9                 | -6.2                  |
++--------------------------+--------+-----------------------+-----------------------+
+| ``clk_core_out`` offset  | FF     | +14.6                 | -4.1                  |
++--------------------------+--------+-----------------------+-----------------------+
+
+The figures are those of func_fast. func_slow and shift differ by less
+than 0.2 ps, because the modes share the tree below the mux.
+
+Routing
+-------
+
+Signals route on M2 to M7, and the tree's nets above the leaves on M4 to
+M7. Global routing keeps 25% of every layer's capacity back. Setup and hold
+are judged and repaired on the global routes before the detailed route is
+paid for. The detailed route is limited to 90 minutes of wall time. The
+kit's technology LEF states no antenna rules, so the antenna check finds
+nothing, and the kit has no diode cell. Filler and decap cells of all
+three threshold voltages fill the rows, each beside its own implant, and
+the router checks every rule again with them in place. No metal fill is
+added.
+
+KLayout merges the kit's cell layouts into the final DEF (``make
+layout-gds``). The macros have no layout in the kit and stay empty cells.
+Any other cell without a layout stops the merge.
+
++--------------------+-----------------------------------------------------+
+| stage              | steps                                               |
++====================+=====================================================+
+| 7_cts              | clock trees in the tree mode, buffers for small     |
+|                    | trees, the ``clk_core_out`` buffer                  |
++--------------------+-----------------------------------------------------+
+| 8_cts_repair       | constraints with the tree, slew, setup and hold     |
+|                    | repair in six scenes                                |
++--------------------+-----------------------------------------------------+
+| 9_global_route     | global route, repair on global routes               |
++--------------------+-----------------------------------------------------+
+| 10_detail_route    | detailed route, hold repair on extracted wires,     |
+|                    | antenna check                                       |
++--------------------+-----------------------------------------------------+
+| 11_final           | fill, router and grid checks, ``final.odb``,        |
+|                    | ``final.def`` and the netlist, timing on extracted  |
+|                    | wires                                               |
++--------------------+-----------------------------------------------------+
+
+The first full pass with 8 threads, on the netlist of the first
+synthesis:
+
++---------------------------+----------------------------------------------+
+| item                      | result                                       |
++===========================+==============================================+
+| stage times (s)           | 29, 172, 145, 133 and 75 for stages 7 to 11  |
++---------------------------+----------------------------------------------+
+| clock buffers             | 570                                          |
++---------------------------+----------------------------------------------+
+| hold buffers              | 3,611                                        |
++---------------------------+----------------------------------------------+
+| global route              | 270 tracks over the kept-back capacity on    |
+|                           | 262 edges, none over the full capacity       |
++---------------------------+----------------------------------------------+
+| detailed route            | 0 violations, 963 mm of wire                 |
++---------------------------+----------------------------------------------+
+| cells                     | 99,266 (SLVT 4.8%), 54% of the core with     |
+|                           | taps and macros                              |
++---------------------------+----------------------------------------------+
+| worst setup, SS, extracted| +33.5 ps (func_fast)                         |
++---------------------------+----------------------------------------------+
+| worst hold, FF, extracted | +15.1 ps                                     |
++---------------------------+----------------------------------------------+

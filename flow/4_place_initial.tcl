@@ -64,4 +64,14 @@ foreach inst [$block getInsts] {
 puts "clock mux: $mux_cells cells at ([expr {double($low_x) / $dbu}], [expr {double($low_y) / $dbu}]),\
   centroid of $sinks clk_core registers"
 
+# MUX SOURCE PINS
+# clk_fast and clk_slow drive nothing but the mux. Ordered with the other
+# north pins they landed up to 185 um from it, and reaching its clock gates
+# took 115 ps of the clk_core insertion budget at SS. They take the free
+# tracks right above the box instead, where that way takes about 80 ps.
+set mux_x [expr {double($low_x + $side / 2) / $dbu}]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+place_pin -pin_name clk_fast -layer $pin_layer_v -location [list [expr {$mux_x - 1.0}] $die_top] -force_to_die_boundary
+place_pin -pin_name clk_slow -layer $pin_layer_v -location [list [expr {$mux_x + 1.0}] $die_top] -force_to_die_boundary
+
 save_stage 4_place_initial

@@ -56,3 +56,31 @@ set scan_exclude [list $clock_mux_path]
 set scan_clocks {clk_core clk_up clk_dn hclk}
 set scan_strip 10.8
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+set modes {func_fast func_slow shift}
+set scene_corners {SS FF}
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 40                   ;# ps, the tree's own, before routing
+set clock_max_slew 60                   ;# ps at SS, about 45 ps at TT
+set clock_cluster 40                    ;# registers on a leaf buffer
+set clock_out_buffer BUFx12_ASAP7_75t_SL
+set clock_out_trials 8                  ;# tree nets tried for the clk_core_out tap
+
+# TIMING REPAIR AFTER THE TREE
+set setup_margin 10                     ;# ps
+set hold_margin 15                      ;# ps, of which routing takes about 10
+set routed_hold_margin 10               ;# ps, on extracted wires
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7                  ;# tree nets above the leaves
+set route_adjustment 0.25               ;# global routing capacity kept back
+set route_time_limit 5400               ;# s, detailed route wall time
+set fill_cells {}
+foreach tag {R L SL} {                  ;# each threshold's cells fill beside their own implant
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
