@@ -338,3 +338,124 @@ Not checked at the ports
   simulation; the gate-level runs from random starts cover it.
 - The floorplan, power and timing findings (R6 to R9, M4, M5) are covered by
   the flow and sign-off, as the design review lists.
+
+Scan shift and reset checks
+---------------------------
+
+Two further checks run outside the testbench. Both start the design from an
+all-X state in the four-state simulator, so an output that no reset and no
+shift sets stays X and fails the check. ``make scan-shift`` and
+``make reset-check`` run them, and ``make scan-shift-fails`` and
+``make reset-check-fails`` show each one failing on a bad input.
+
+Scan shift
+~~~~~~~~~~
+
+The shift check runs the placed netlist with the kit's cell models. The kit
+has models of the RVT cells only, so the LVT and SLVT cells of the netlist
+are mapped to their RVT twins in a file generated under ``build/scan``. The
+macros use the kit's fakeram models and the register file model of the
+testbench.
+
+``test_mode`` and ``scan_en`` are held at 1 and every clock port runs at the
+shift period of 10 ns. The resets are asserted for 8 cycles and released, so
+that the clock mux opens its slow gate as it does on the tester. Each chain
+then receives 96 bits: a single 1 among zeros, a single 0 among ones, 32
+alternating bits and 32 bits in pairs. Before rising edge ``n``, ``scan_out``
+of a chain of length ``L`` must show pattern bit ``n - L``, inverted when the
+path has an odd number of inversions. Every SDFH flop inverts at ``QN``, and
+the buffers that placement repair put into the chains include inverters, so far an
+even number in every chain.
+
+The lengths come from the chain record that the layout flow writes. A trace
+of the netlist from each ``scan_in`` through buffers and inverters to the
+``SI`` pins and on to ``scan_out`` must give the recorded flops in the
+recorded order, and it gives the parity.
+
++-------+----------+--------+-----------------------+--------+
+| chain | clock    | length | inverters between     | parity |
+|       |          |        | flops                 |        |
++=======+==========+========+=======================+========+
+| 0-9   | clk_core | 1230   | 30 to 162             | 0      |
++-------+----------+--------+-----------------------+--------+
+| 10-12 | clk_core | 1229   | 50 to 140             | 1      |
++-------+----------+--------+-----------------------+--------+
+| 13    | clk_dn   | 1261   | 12                    | 1      |
++-------+----------+--------+-----------------------+--------+
+| 14    | hclk     | 85     | 0                     | 1      |
++-------+----------+--------+-----------------------+--------+
+| 15    | clk_up   | 1261   | 52                    | 1      |
++-------+----------+--------+-----------------------+--------+
+
+The 18,594 scan flops of the placed netlist traced as recorded, and all 16
+chains shifted the 96 bits as expected (``chains: 16 passed, 0 failed``). The
+check takes about 8 s, of which about 4 s is the simulation of 13.7 us.
+
+The same testbench also runs in Verilator from random register values
+(``make scan-shift-verilator``). With the kit's models as they are, chains 6,
+9, 10 and 12 lost bits there. All four are among the eight core chains that
+step from a flop on the ungated core clock to a flop behind one of the core's
+clock gates. In zero-delay simulation the gated flop takes its data after its
+neighbour has switched, which the clock tree prevents in silicon. The
+Verilator run therefore uses a copy of the sequential models, made in the
+build folder, that gives ``Q`` and ``QN`` a delay of 10 ps. With it all 16
+chains passed. The build takes about 47 minutes on 3 threads and the run
+70 s, so the check itself runs in the four-state simulator.
+
+Reset check
+~~~~~~~~~~~
+
+The reset check runs the RTL with the kit's cell models, the fakeram models
+corrected to overwrite on a write, and the register file model of the
+testbench. Every clock runs at its specified period, every input is driven to
+a known value from time zero (streams idle, every ``tready`` high, AHB idle,
+``test_mode`` and ``scan_en`` low), and all four resets are asserted for
+200 ns and released one after another. From the middle of the reset to 2 us
+after the last release, every 250 ps, no control output may be X or Z. These
+are every output except the data buses: ``fe_tready``, ``eq_tvalid``,
+``eq_tlast``, ``eq_tuser``, ``up_rx_tready``, ``up_tx_tvalid``,
+``up_tx_tlast``, ``up_tx_tuser``, ``dn_tx_tvalid``, ``dn_tx_tlast``,
+``dn_tx_tuser``, ``dn_rx_tready``, ``ahb_hreadyout``, ``ahb_hresp``,
+``clk_core_out`` and ``scan_out``. With ``RESET_ARGS=+valid_qualified``,
+``tlast`` and ``tuser`` count only while their ``tvalid`` is not low, as the
+stream protocol reads them.
+
++------------------------------------------+------------------+-----------------+
+| outputs                                  | every output     | tlast and tuser |
+|                                          |                  | under tvalid    |
++==========================================+==================+=================+
+| handshakes, AHB response, clk_core_out,  | known            | known           |
+| scan_out (10)                            |                  |                 |
++------------------------------------------+------------------+-----------------+
+| eq_tlast, eq_tuser, up_tx_tlast,         | X from reset     | known           |
+| up_tx_tuser, dn_tx_tlast, dn_tx_tuser    | until the first  |                 |
+|                                          | beat             |                 |
++------------------------------------------+------------------+-----------------+
+| result                                   | 10 passed,       | 16 passed,      |
+|                                          | 6 failed         | 0 failed        |
++------------------------------------------+------------------+-----------------+
+
+The six outputs come from the output registers of ``u_eq_out`` and of the
+two chain ports, which have no reset by the rule for datapath flops. They
+hold X while ``tvalid`` is low, which the stream protocol allows. The check as
+specified therefore fails on the RTL. Either those 27 flops get a reset, or
+the check takes the stream rule. The run takes under a second.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
++-------------+-------------------------------------------+-----------------------------------------+
+| check       | bad input                                 | result                                  |
++=============+===========================================+=========================================+
+| scan shift  | copy of the placed netlist in which the   | trace: chain 5 reaches two scan ends;   |
+|             | ``SI`` of flop 602 of chain 5 is moved to | chain 5 has 42 of 96 bits wrong, the    |
+|             | the ``SI`` net of flop 601, bypassing it  | other 15 pass                           |
++-------------+-------------------------------------------+-----------------------------------------+
+| scan shift  | missing netlist                           | fails before the simulation             |
++-------------+-------------------------------------------+-----------------------------------------+
+| reset check | copy of ``deq_async_fifo.sv`` without the | ``up_rx_tready`` and ``dn_rx_tready``   |
+|             | reset of the write pointer ``wr_binary``  | X within 8 ns of the last release, in   |
+|             |                                           | both readings                           |
++-------------+-------------------------------------------+-----------------------------------------+
+| reset check | file list naming a missing file           | the simulator stops with an error       |
++-------------+-------------------------------------------+-----------------------------------------+
