@@ -74,3 +74,75 @@ layout-modes: $(LAYOUT_PLACED)
 	    || { tail -20 $(LAYOUT_DIR)/logs/report_$$mode.log; exit 1; }; \
 	  echo "$$mode: $$(head -4 $(LAYOUT_DIR)/reports/placed_timing_$$mode.rpt | tr '\n' ' ')"; \
 	done
+
+# CLOCK TREE AND ROUTING
+# Stages 7 to 11 time every mode at the slow and the fast corner.
+LAYOUT_SCENES := flow/scenes.tcl
+LAYOUT_FINAL  := $(LAYOUT_DIR)/final.def
+LAYOUT_GDS    := $(LAYOUT_DIR)/final.gds
+CLOCK_DB      ?= $(LAYOUT_DIR)/8_cts_repair.odb
+
+.PHONY: layout-cts layout-global-route layout-route layout-final layout-gds layout-clocks layout-clocks-final layout-clocks-fails
+
+layout-cts: $(LAYOUT_DIR)/8_cts_repair.odb
+layout-global-route: $(LAYOUT_DIR)/9_global_route.odb
+layout-route: $(LAYOUT_DIR)/10_detail_route.odb
+layout-final: $(LAYOUT_FINAL)
+layout-gds: $(LAYOUT_GDS)
+
+$(LAYOUT_DIR)/7_cts.odb: flow/7_cts.tcl $(LAYOUT_SCENES) $(LAYOUT_PLACED)
+	$(call layout_stage,7_cts)
+
+$(LAYOUT_DIR)/8_cts_repair.odb: flow/8_cts_repair.tcl $(LAYOUT_SCENES) $(LAYOUT_DIR)/7_cts.odb
+	$(call layout_stage,8_cts_repair)
+
+$(LAYOUT_DIR)/9_global_route.odb: flow/9_global_route.tcl $(LAYOUT_SCENES) $(LAYOUT_DIR)/8_cts_repair.odb
+	$(call layout_stage,9_global_route)
+
+$(LAYOUT_DIR)/10_detail_route.odb: flow/10_detail_route.tcl $(LAYOUT_SCENES) $(LAYOUT_DIR)/9_global_route.odb
+	$(call layout_stage,10_detail_route)
+
+$(LAYOUT_FINAL): flow/11_final.tcl $(LAYOUT_SCENES) $(LAYOUT_DIR)/10_detail_route.odb
+	$(call layout_stage,11_final)
+
+# KLayout merges the kit's cell layouts into the routed DEF. The macros have
+# no layout in the kit and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_GDS): flow/gds_merge.py $(LAYOUT_FINAL)
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_FINAL) -rd gds_file=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd allow_empty="fake.*" > $(LAYOUT_DIR)/logs/gds_merge.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/gds_merge.log; exit 1; }
+	tail -2 $(LAYOUT_DIR)/logs/gds_merge.log
+
+# CLOCK MEASUREMENT
+# Insertion, skew and the forwarded clock's offset in every mode and corner,
+# on the database after the tree's timing repair, and on the final one with
+# extracted wires.
+CLOCK_PARASITICS ?= placement
+CLOCK_REPORT     ?= $(LAYOUT_DIR)/reports/clock_report.rpt
+
+layout-clocks: $(CLOCK_DB)
+	rm -f $(CLOCK_REPORT)
+	$(LAYOUT_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_REPORT=$(CLOCK_REPORT) \
+	  laypnr -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/$(notdir $(CLOCK_REPORT:.rpt=.log)) 2>&1; \
+	  status=$$?; test -f $(CLOCK_REPORT) || { tail -20 $(LAYOUT_DIR)/logs/$(notdir $(CLOCK_REPORT:.rpt=.log)); exit 1; }; \
+	  cat $(CLOCK_REPORT); exit $$status
+
+layout-clocks-final: $(LAYOUT_FINAL)
+	$(MAKE) layout-clocks CLOCK_DB=$(LAYOUT_DIR)/final.odb CLOCK_PARASITICS=extracted \
+	  CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock_report_final.rpt
+
+# The measurement must reject the placed database, which has no tree, and
+# the tree itself against a clk_core insertion limit of 250 ps.
+layout-clocks-fails: $(LAYOUT_DIR)/8_cts_repair.odb
+	! $(LAYOUT_ENV) CLOCK_DB=$(LAYOUT_DIR)/$(TOP)_placed.odb CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock_no_tree.rpt \
+	  laypnr -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_no_tree.log 2>&1
+	grep "has no tree" $(LAYOUT_DIR)/reports/clock_no_tree.rpt | head -3
+	! $(LAYOUT_ENV) CLOCK_DB=$(LAYOUT_DIR)/8_cts_repair.odb CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock_tight.rpt \
+	  CLOCK_LIMITS="clk_core {250 80}" laypnr -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_tight.log 2>&1
+	grep "FAIL .*clk_core insertion" $(LAYOUT_DIR)/reports/clock_tight.rpt | head -3
