@@ -27,14 +27,15 @@ unit-test:
 	$(MAKE) -f tests/unit/infra/Makefile all
 
 # CONTINUOUS INTEGRATION
-# Function (lock, design description, bench, coverage, mutants), then the flow through
-# placement with its checks, the equivalence of the placed netlist and the
-# early sign-off of the placed layout in every mode.
+# Function (lock, design description, bench, coverage, mutants) and the
+# four-state reset check, then the flow through placement with its checks,
+# the scan shift, the equivalence of the placed netlist and the early
+# sign-off of the placed layout in every mode.
 .PHONY: ci ci-function ci-layout
-ci: model-test ci-function unit-test ci-layout
+ci: model-test ci-function unit-test reset-check reset-check-fails ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
-ci-layout: layout layout-check layout-check-fails layout-modes equivalence-layout
+ci-layout: layout layout-check layout-check-fails layout-modes scan-shift scan-shift-fails equivalence-layout
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED) -j 8
