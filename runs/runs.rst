@@ -21,7 +21,6 @@ placer; utilization is that area over the core.
 |     |                      | func_slow   | 0      | 0     | +15    |          |     |                |                          |
 |     |                      | shift       | 0      | 0     | +16    |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
-
 | 6   | final (routed), 240  | func_fast   | +33.5  | 0     | +15.1  | 297      | 0   | 29,881, 54%    | first routed pass        |
 |     | x 232                | func_slow   | +315   | 0     | +15.1  | tracks   |     |                |                          |
 |     |                      | shift       | +3,553 | 0     | +15.1  | at GR    |     |                |                          |
@@ -29,6 +28,5 @@ placer; utilization is that area over the core.
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). Run 6's slacks are the flow's own, on its extracted
-wires: setup is the worst of SS and FF, hold the worst of both corners
-(FF). Its DRC column is the router's own check; the sign-off command's DRC
+wires: setup at SS, hold the worst of both corners (FF). Its DRC column is the router's own check; the sign-off command's DRC
 deck has not run.
