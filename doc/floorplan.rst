@@ -548,3 +548,6 @@ synthesis:
 +---------------------------+----------------------------------------------+
 | worst hold, FF, extracted | +15.1 ps                                     |
 +---------------------------+----------------------------------------------+
+| sign-off slack and clocks | pass: setup +44.7 ps, hold +14.4 ps, clock   |
+|                           | slew 35 ps at TT, port skew 14 ps            |
++---------------------------+----------------------------------------------+

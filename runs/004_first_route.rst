@@ -5,8 +5,8 @@ The placed database of run 5, with the clk_fast and clk_slow pins moved to
 the free tracks right above the clock mux box, went through clock tree
 synthesis, timing repair, global and detailed routing and the final stage,
 with 8 threads. Timing below is the flow's own, with every mode at SS and
-FF loaded together and extracted wires after routing. The sign-off command
-has not run on this layout.
+FF loaded together and extracted wires after routing. Of the sign-off
+command, only the slack and clocks checks have run on this layout.
 
 +------------------+--------+------------------------------------------+
 | stage            | time   | result                                   |
@@ -16,9 +16,9 @@ has not run on this layout.
 | repair after the | 172 s  | setup and hold over 3 modes x 2 corners  |
 | tree             |        |                                          |
 +------------------+--------+------------------------------------------+
-| global route     | 145 s  | overflow 297 tracks on 280 gcell edges   |
-|                  |        | at the end, around the Gram row's        |
-|                  |        | channels                                 |
+| global route     | 145 s  | 270 tracks over the 25% reserve on 262   |
+|                  |        | gcell edges, none over full capacity,    |
+|                  |        | between the Gram row and solver pair     |
 +------------------+--------+------------------------------------------+
 | detailed route   | 133 s  | 0 violations, 0 antenna violations       |
 +------------------+--------+------------------------------------------+
@@ -60,7 +60,19 @@ Timing at the final stage (worst of the modes' scenes):
 
 Design area 29,881 um2, 54% of the 240 x 232 um core.
 
-What was not run: the sign-off command's extracted timing, crossings,
-gate-level runs, power, IR drop, DRC and LVS on this layout; the
-measurement of clock insertion on the final database with extracted wires
-is the script's second target and is not in this record.
+On the final database with extracted wires the clock script gives
+clk_core 293 ps and 26 ps of skew at SS (188 ps and 25 ps at FF), clk_up,
+clk_dn and hclk at most 174 ps with at most 18 ps of skew, and clk_core_out
+6 ps (SS) and 4 ps (FF) ahead of the mean arrival.
+
+The sign-off command's slack and clocks checks (``--only slack,clocks`` on
+``final.def``) pass: 72 of 72 and 42 of 42 items, setup +44.7 ps at SS, hold
++14.4 ps at FF and +22.8 ps at TT, clock slew 35 ps at TT, port skew 14 ps.
+The run took 152 minutes with 2 jobs.
+
+What was not run: the sign-off command's other checks (crossings,
+gate-level runs, equivalence, electrical, routing, power, IR drop, DRC and
+LVS). The repair reports 247 output ports without a buffer, which the
+electrical check will judge. No metal fill has been added. The floorplan
+check fails utilization on the final DEF (94%) because it counts filler
+cells; it passes on the placed DEF.

@@ -21,7 +21,7 @@ placer; utilization is that area over the core.
 |     |                      | func_slow   | 0      | 0     | +15    |          |     |                |                          |
 |     |                      | shift       | 0      | 0     | +16    |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
-| 6   | final (routed), 240  | func_fast   | +33.5  | 0     | +15.1  | 297      | 0   | 29,881, 54%    | first routed pass        |
+| 6   | final (routed), 240  | func_fast   | +33.5  | 0     | +15.1  | 270      | 0   | 29,881, 54%    | first routed pass        |
 |     | x 232                | func_slow   | +315   | 0     | +15.1  | tracks   |     |                |                          |
 |     |                      | shift       | +3,553 | 0     | +15.1  | at GR    |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
