@@ -146,3 +146,34 @@ layout-clocks-fails: $(LAYOUT_DIR)/8_cts_repair.odb
 	! $(LAYOUT_ENV) CLOCK_DB=$(LAYOUT_DIR)/8_cts_repair.odb CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock_tight.rpt \
 	  CLOCK_LIMITS="clk_core {250 80}" laypnr -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_tight.log 2>&1
 	grep "FAIL .*clk_core insertion" $(LAYOUT_DIR)/reports/clock_tight.rpt | head -3
+
+# FINAL CHECKS
+# The floorplan, pin, scan, utilization and SLVT rules on the routed DEF.
+layout-check-final: $(LAYOUT_FINAL)
+	python3 scripts/check_floorplan.py $(LAYOUT_FINAL) > $(LAYOUT_DIR)/reports/check_floorplan_final.rpt; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/check_floorplan_final.rpt; exit $$status
+
+# HAND-OFF VIEWS
+# A timing view and the constraints for every mode, one session a mode and
+# corner; the first session also writes the abstract, the netlist and the
+# parasitics. make -j runs the sessions side by side.
+LAYOUT_VIEWS := $(LAYOUT_DIR)/views
+VIEW_FILES   :=
+
+# $(1): mode, $(2): corner
+define view_rule
+$(LAYOUT_VIEWS)/$(TOP)_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: flow/12_views.tcl $(LAYOUT_FINAL)
+	mkdir -p $(LAYOUT_VIEWS) $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) laypnr -exit flow/12_views.tcl > $(LAYOUT_DIR)/logs/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/views_$(1)_$(2).log; exit 1; }
+VIEW_FILES += $(LAYOUT_VIEWS)/$(TOP)_$(1)_$(shell echo $(2) | tr A-Z a-z).lib
+endef
+$(foreach mode,$(LAYOUT_MODES),$(foreach corner,SS FF,$(eval $(call view_rule,$(mode),$(corner)))))
+
+$(LAYOUT_VIEWS)/$(TOP).gds: $(LAYOUT_GDS)
+	mkdir -p $(LAYOUT_VIEWS)
+	cp $(LAYOUT_GDS) $@
+
+.PHONY: layout-check-final views
+views: $(VIEW_FILES) $(LAYOUT_VIEWS)/$(TOP).gds
+	ls -l $(LAYOUT_VIEWS)

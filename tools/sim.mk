@@ -21,10 +21,16 @@ define scan_shift
 	  test $$trace -eq 0 -a $$status -eq 0 && grep -q "^SCAN PASS" $(1)/sim.log
 endef
 
-.PHONY: scan-shift scan-shift-verilator scan-shift-fails reset-check reset-check-fails
+.PHONY: scan-shift scan-shift-final scan-shift-verilator scan-shift-fails reset-check reset-check-fails
 
 scan-shift: $(SCAN_NETLIST)
 	$(call scan_shift,$(SCAN_DIR)/placed,$(SCAN_NETLIST))
+
+# The same shift on the routed netlist, clock trees and repair buffers in.
+SCAN_FINAL ?= build/layout/$(TOP)_final.v
+
+scan-shift-final: $(SCAN_FINAL)
+	$(call scan_shift,$(SCAN_DIR)/final,$(SCAN_FINAL))
 
 scan-shift-verilator: $(SCAN_NETLIST)
 	sh tests/scan/prepare.sh $(SCAN_NETLIST) $(SCAN_DIR)/verilator $(SCAN_RECORD)
