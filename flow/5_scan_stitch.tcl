@@ -179,16 +179,25 @@ foreach chain $chains {
     $scan_out disconnect
     remove_dead $tied
   }
-  # Each scan output gets a buffer of its own, so that no chain shares a net
-  # with a functional port.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$index]
-  [$buffer findITerm A] connect $net
+  # Each scan output leaves through an AND gate with scan_en and a port
+  # buffer, so that no chain shares a net with a functional port, and the
+  # port stays low in the functional modes instead of carrying the last
+  # register across domains.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$index]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_out_buffer_$index]
+  [$buffer findITerm A] connect $gated_net
   set out_net [odb::dbNet_create $block scan_out_$index]
   [$buffer findITerm Y] connect $out_net
   $scan_out connect $out_net
   set last_box [[lindex $members end] getBBox]
-  $buffer setLocation [$last_box xMin] [$last_box yMin]
-  $buffer setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [$last_box xMin] [$last_box yMin]
+    $inst setPlacementStatus PLACED
+  }
 
   puts $record "chain $index clock $clock length [llength $members]"
   foreach inst $members {

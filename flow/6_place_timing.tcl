@@ -7,6 +7,41 @@ load_timing
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
+# PORT BUFFERS
+# Every data port gets a buffer of its own next to its pin, so that no
+# register or gate sees the port's wire or load. Clock ports keep their nets
+# for the tree builder, and clk_core_out is tapped from the tree later.
+proc unbuffer_port {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} {
+      continue
+    }
+    set pin [expr {[$port getIoType] eq "INPUT" ? "Y" : "A"}]
+    set other [[$buffer findITerm $pin] getNet]
+    set original [$port_net getName]
+    odb::dbInst_destroy $buffer
+    $port disconnect
+    odb::dbNet_destroy $port_net
+    $port connect $other
+    $other rename $original
+    puts "port $name: buffer taken out"
+    return
+  }
+}
+
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach name {clk_fast clk_slow clk_up clk_dn hclk clk_core_out} {
+  unbuffer_port $name
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    if {[regexp {^(input|output)[0-9]+$} [[$iterm getInst] getName]]} {
+      error "clock port $name is still buffered"
+    }
+  }
+}
+
 # ELECTRICAL REPAIR
 # High-fanout nets, slew and capacitance are mended before the cells are legalized.
 estimate_parasitics -placement

@@ -12,10 +12,10 @@ set corner SS
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 
 # FLOORPLAN
-# The outline is frozen at RTL freeze from the first routed pass. Until then
-# it follows the area estimate of the floorplan document.
-set core_width 240.0
-set core_height 232.0
+# The outline was frozen at RTL freeze from the first full pass: 29,981 um2
+# of routed cells, taps and macros at 56% utilization, rounded up.
+set core_width 235.8
+set core_height 227.6
 set core_margin 2.16
 set site asap7sc7p5t
 set macro_grid 2.16                     ;# row height and M4 pitch in step
@@ -46,6 +46,7 @@ set macro_strap_m6 {0.288 4.32 2.16}
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
 set clock_mux_path u_clk_mux
 set clock_mux_region 8.64              ;# side of the box at the sink centroid
 
@@ -55,7 +56,7 @@ set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude [list $clock_mux_path]
 set scan_clocks {clk_core clk_up clk_dn hclk}
 set scan_strip 10.8
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # CLOCK TREE
 set modes {func_fast func_slow shift}

@@ -8,11 +8,11 @@ foreach tag {R L SL} {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
+# Two files of the fast RVT SIMPLE library hold the same library, so only
+# the first of each group is read.
 foreach vt $vt_flavors {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 foreach macro $macro_masters {

@@ -10,6 +10,7 @@ CORE_CLOCK = "clk_core"
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
 BUFFER_CELLS = r"(CK)?(BUF|INV|HB)"
+SCAN_OUT_GATE = "scan_out_gate_"  # AND with scan_en ahead of each scan_out port
 MUX_DISTANCE = 30.0  # the mux box may step aside from a macro by up to this
 PIN_LAYERS = {"left": "M4", "right": "M4", "top": "M5", "bottom": "M5"}
 
@@ -198,15 +199,27 @@ def check_utilization(layout, macros, config, limits, report):
                      if macros[c["master"]]["class"].startswith("CORE"))
     core = (core[0], core[1], core[2], core[3] + row_height)
     width, height = core[2] - core[0], core[3] - core[1]
+    # Filler and decap cells (CORE SPACER) only occupy what is left over
     area = 0.0
+    logic_cells = 0
+    slvt_cells = 0
     for component in layout["components"].values():
-        size = macros[component["master"]]["size"]
-        area += size[0] * size[1]
+        master = macros[component["master"]]
+        if master["class"] == "CORE SPACER":
+            continue
+        area += master["size"][0] * master["size"][1]
+        if master["class"] == "CORE":
+            logic_cells += 1
+            slvt_cells += component["master"].endswith("_SL")
     utilization = 100.0 * area / (width * height)
     aspect = max(width, height) / min(width, height)
     report.add("utilization", utilization <= limits.max_utilization,
-               "%.1f%% of %.1f x %.1f um (limit %.0f%%)" % (utilization, width, height, limits.max_utilization))
+               "%.1f%% of %.2f x %.2f um, %.0f um2 of cells, taps and macros (limit %.0f%%)"
+               % (utilization, width, height, area, limits.max_utilization))
     report.add("aspect ratio", aspect <= limits.max_aspect, "%.2f (limit %.2f)" % (aspect, limits.max_aspect))
+    slvt = 100.0 * slvt_cells / max(logic_cells, 1)
+    report.add("SLVT share", logic_cells > 0 and slvt <= limits.max_slvt,
+               "%.1f%% of %d cells (limit %.0f%%)" % (slvt, logic_cells, limits.max_slvt))
     return core
 
 
@@ -411,7 +424,7 @@ def build_index(layout, macros):
 
 
 def scan_reach(net, layout, index):
-    """Scan inputs and output ports that a net reaches through buffers and inverters."""
+    """Scan inputs and output ports that a net reaches through buffers, inverters and the scan-out gates."""
     scan_loads = []
     port_loads = []
     pending = [net]
@@ -426,7 +439,8 @@ def scan_reach(net, layout, index):
                 port_loads.append(pin)
             elif pin == "SI":
                 scan_loads.append(instance)
-            elif re.match(BUFFER_CELLS, layout["components"][instance]["master"]):
+            elif re.match(BUFFER_CELLS, layout["components"][instance]["master"]) or \
+                    (plain(instance).startswith(SCAN_OUT_GATE) and pin == "A"):
                 output = index["pin_net"].get((instance, "Y"))
                 if output is not None:
                     pending.append(output)
@@ -551,6 +565,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--max-utilization", type=float, default=56.0)
     parser.add_argument("--max-aspect", type=float, default=1.3)
+    parser.add_argument("--max-slvt", type=float, default=28.0)
     parser.add_argument("--no-scan", action="store_true", help="skip the chain rules (before stitching)")
     args = parser.parse_args()
 

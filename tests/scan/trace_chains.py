@@ -9,6 +9,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+|\S+)\s*$")
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SCAN_OUT_GATE = "scan_out_gate_"  # AND with scan_en, open while shifting
 
 
 def plain(name):
@@ -56,7 +57,7 @@ def read_record(path):
 
 
 def scan_ends(net, inversions, cells, loads, aliases):
-    """Scan inputs and scan_out ports that a net reaches through buffers and inverters."""
+    """Scan inputs and scan_out ports that a net reaches through buffers, inverters and the scan-out gates."""
     ends = []
     pending = [(net, inversions)]
     seen = set()
@@ -72,7 +73,8 @@ def scan_ends(net, inversions, cells, loads, aliases):
             cell, pins = cells[name]
             if SCAN_FLOP.match(cell) and pin == "SI":
                 ends.append(("flop", name, inversions))
-            elif pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)) and "Y" in pins:
+            elif pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell) or
+                                 name.startswith(SCAN_OUT_GATE)) and "Y" in pins:
                 pending.append((pins["Y"], inversions + (1 if INVERTER.match(cell) else 0)))
     return ends
 
