@@ -122,20 +122,25 @@ module deq_tb_ahb_master (
 
   // SLAVE RESPONSE RULES
   // OKAY has no wait state and ERROR takes two cycles, the first with HREADYOUT low.
+  // The rules hold from the first hclk edge in reset on; before it the
+  // slave's registers may hold anything.
   logic previous_error_first;
   logic data_phase;
+  bit   reset_seen;
   initial previous_error_first = 0;
   initial data_phase = 0;
+  initial reset_seen = 0;
 
   always @(posedge hclk) begin
     if (!hresetn) begin
-      if (!hreadyout)
+      if (reset_seen && !hreadyout)
         fail("HREADYOUT low in reset");
-      if (hresp)
+      if (reset_seen && hresp)
         fail("HRESP high in reset");
       previous_error_first = 0;
       data_phase = 0;
-    end else begin
+      reset_seen = 1;
+    end else if (reset_seen) begin
       if (previous_error_first && !(hresp && hreadyout))
         fail("ERROR response without its second cycle");
       if (!hreadyout && !hresp)

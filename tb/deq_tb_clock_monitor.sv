@@ -21,6 +21,7 @@ module deq_tb_clock_monitor (
   longint  rises;
   int      errors;
   bit      started;
+  bit      armed;      // phases count once the core reset has acted
 
   initial begin
     shortest_allowed = 0.5;
@@ -34,7 +35,16 @@ module deq_tb_clock_monitor (
     rises = 0;
     errors = 0;
     started = 0;
+    armed = 0;
   end
+
+  // Called once the first core reset has ended. Before that the mux may start
+  // from any state, and only the reset brings it to a defined one.
+  task automatic arm();
+    armed = 1;
+    started = 0;
+    rises = 0;
+  endtask
 
   task automatic fail(input string text);
     errors = errors + 1;
@@ -57,7 +67,8 @@ module deq_tb_clock_monitor (
     if (started && low < shortest_allowed)
       fail($sformatf("low phase of %0.3f ns", low));
     last_rise = $realtime;
-    rises = rises + 1;
+    if (armed)
+      rises = rises + 1;
   end
 
   always @(negedge clk_core_out) begin
@@ -68,7 +79,7 @@ module deq_tb_clock_monitor (
     if (rises > 0 && high < shortest_allowed)
       fail($sformatf("high phase of %0.3f ns", high));
     last_fall = $realtime;
-    started = 1;
+    started = armed;
   end
 
   // SOURCE OF EACH RISING EDGE

@@ -861,6 +861,7 @@ module lyonnesse_deq_tb;
       rst_up_n = 1'b1;
     if (dn_running)
       rst_dn_n = 1'b1;
+    clock_monitor.arm();
     #(20 * slow_period);
     dn_sink.hold = 0;
     up_sink.hold = 0;
