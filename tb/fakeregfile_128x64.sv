@@ -30,10 +30,17 @@ module fakeregfile_128x64 (
     end
   end
 
-  // The macro gives no defined result for a read and a write of one word on one edge
+  // The macro gives no defined result for a read and a write of one word on
+  // one edge. The check starts at the first edge with both ports idle, which
+  // the reset brings about, because the enables may start at any value.
+  logic ports_settled = 1'b0;
+
   always @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (ports_settled && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_128x64: read and write of word %0d on one edge", raddr_in);
+    end
+    if (!ren_in && !wen_in) begin
+      ports_settled <= 1'b1;
     end
   end
 
