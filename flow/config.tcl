@@ -12,10 +12,11 @@ set corner SS
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 
 # FLOORPLAN
-# The outline was frozen at RTL freeze from the first full pass: 29,981 um2
-# of routed cells, taps and macros at 56% utilization, rounded up.
-set core_width 235.8
-set core_height 227.6
+# The outline was frozen at RTL freeze from the first full pass: 30,098 um2
+# of routed cells, taps and macros at 56% utilization, with 0.5% kept for
+# the repair that each new placement moves.
+set core_width 236.6
+set core_height 228.4
 set core_margin 2.16
 set site asap7sc7p5t
 set macro_grid 2.16                     ;# row height and M4 pitch in step
@@ -37,10 +38,11 @@ set pin_corner_keepout 4.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
-set mesh_width 1.6
+set mesh_width 0.504                    ;# an odd multiple of the M7 width, under 0.64
 set mesh_pitch 8.64
 set mesh_offset 4.32
-set core_strap_m5 {0.12 10.8 2.7}       ;# width pitch offset
+set core_strap_m5 {0.12 5.4 2.7}        ;# width pitch offset
+set v6_cut_pitch 0.08
 set macro_strap_m5 {0.12 2.16 1.08}
 set macro_strap_m6 {0.288 4.32 2.16}
 
