@@ -39,3 +39,19 @@ ci-function:
 
 ci-layout: layout layout-check layout-check-fails layout-modes scan-shift scan-shift-fails equivalence-layout
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED) -j 8
+
+# SIGN-OFF
+# Rebuilds the design from the checkout to GDS, runs the project's own checks
+# on the routed layout, writes the hand-off views and runs the sign-off
+# command. Every part runs, and the target fails if any of them fails.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+signoff: layout-gds
+	status=0; \
+	for target in layout-check-final layout-clocks-final scan-shift-final reset-check views; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

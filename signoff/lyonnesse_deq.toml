@@ -2,10 +2,18 @@ include = "signoff/lyonnesse_deq.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/lyonnesse_deq.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["fe_tuser[2]", "fe_tuser[3]", "fe_tuser[4]", "fe_tuser[5]", "fe_tuser[6]", "fe_tuser[7]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the specification ignores fe_tuser[7:2]; AHB-Lite slaves may ignore HBURST and HPROT, and HTRANS[0] only tells BUSY from IDLE and NONSEQ from SEQ, which a single-beat register slave treats alike"
 
 [[mode]]
 name = "func_fast"
