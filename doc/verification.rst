@@ -95,9 +95,12 @@ Checks in every run
   ``rst_dn_n``.
 - AHB-Lite slave rules: OKAY responses have no wait state, an ERROR takes two
   cycles with HREADYOUT low in the first, and in reset HREADYOUT is high and
-  HRESP low.
+  HRESP low. The rules hold from the first hclk edge in reset on, because
+  gate-level runs start the registers at random values.
 - Every high and low phase of ``clk_core_out`` is at least half the shorter
-  source period (500 ps with clk_fast at 1.0 ns).
+  source period (500 ps with clk_fast at 1.0 ns), from the end of the first
+  core reset on. Before it the mux may start in any state, and the reset
+  forces it to clk_slow asynchronously. Later resets are judged.
 - After each case: SLOTS counts the slots, STATUS reports the core idle, and
   EVENTS shows PIVOT_FLOOR as the case expects and no TONE_MISSING or
   FRAMING.
