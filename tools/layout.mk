@@ -61,6 +61,12 @@ layout-picture: $(LAYOUT_PLACED)
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	convert $(LAYOUT_DIR)/$(TOP)_placed.png -resize 560x560 -colors 64 doc/images/$(TOP)_placed.png
 
+# The routed layout, for the README.
+layout-picture-final: $(LAYOUT_FINAL)
+	$(LAYOUT_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
+	convert $(LAYOUT_DIR)/$(TOP)_final.png -resize 560x560 -colors 64 doc/images/$(TOP)_routed.png
+
 layout-early: $(LAYOUT_PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED)
 
@@ -174,6 +180,6 @@ $(LAYOUT_VIEWS)/$(TOP).gds: $(LAYOUT_GDS)
 	mkdir -p $(LAYOUT_VIEWS)
 	cp $(LAYOUT_GDS) $@
 
-.PHONY: layout-check-final views
+.PHONY: layout-check-final layout-picture-final views
 views: $(VIEW_FILES) $(LAYOUT_VIEWS)/$(TOP).gds
 	ls -l $(LAYOUT_VIEWS)
