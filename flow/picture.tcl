@@ -8,11 +8,13 @@ foreach tag {R L SL} {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_def [file join $out_dir ${design}_placed.def]
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+set def_file [file join $out_dir [expr {$stage eq "final" ? "final.def" : "${design}_${stage}.def"}]]
+read_def $def_file
 
 # IMAGE
 set options {}
 foreach layer {M1 M2 M3 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image {*}$options -resolution 0.25 [file join $out_dir ${design}_placed.png]
+save_image {*}$options -resolution 0.25 [file join $out_dir ${design}_${stage}.png]
