@@ -37,7 +37,8 @@ def main():
             if match:
                 inside = plain(match.group(1)) == moved
             if inside and ".SI(" in line:
-                line, count = re.subn(r"\.SI\(\s*(\\\S+\s|[^()\s]*)\s*\)", ".SI(%s)" % verilog_name(net), line)
+                replacement = ".SI(%s)" % verilog_name(net)
+                line, count = re.subn(r"\.SI\(\s*(\\\S+\s|[^()\s]*)\s*\)", lambda match: replacement, line)
                 changed += count
                 inside = False
             out.write(line)
