@@ -284,9 +284,13 @@ module lyonnesse_deq_tb;
     .tready (dn_rx_tready)
   );
 
+  // The stream rules hold once the first reset has been applied, because
+  // the design's registers may start at any value.
+  bit reset_applied = 1'b0;
+
   deq_tb_axis_sink #(.DATA(128), .DEPTH(DEPTH), .NAME("dn_tx")) dn_sink (
     .clk      (clk_dn),
-    .rules_on (rst_dn_n),
+    .rules_on (rst_dn_n && reset_applied),
     .tdata    (dn_tx_tdata),
     .tuser    (dn_tx_tuser),
     .tlast    (dn_tx_tlast),
@@ -296,7 +300,7 @@ module lyonnesse_deq_tb;
 
   deq_tb_axis_sink #(.DATA(128), .DEPTH(DEPTH), .NAME("up_tx")) up_sink (
     .clk      (clk_up),
-    .rules_on (rst_up_n),
+    .rules_on (rst_up_n && reset_applied),
     .tdata    (up_tx_tdata),
     .tuser    (up_tx_tuser),
     .tlast    (up_tx_tlast),
@@ -306,7 +310,7 @@ module lyonnesse_deq_tb;
 
   deq_tb_axis_sink #(.DATA(64), .DEPTH(DEPTH), .NAME("eq")) eq_sink (
     .clk      (clk_core_out),
-    .rules_on (rst_core_n),
+    .rules_on (rst_core_n && reset_applied),
     .tdata    (eq_tdata),
     .tuser    (eq_tuser),
     .tlast    (eq_tlast),
@@ -851,6 +855,7 @@ module lyonnesse_deq_tb;
     rst_up_n = 1'b0;
     rst_dn_n = 1'b0;
     rst_ahb_n = 1'b0;
+    reset_applied = 1'b1;
     #(20 * hclk_period);
     @(posedge hclk);
     #0.1;
