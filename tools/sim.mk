@@ -1,9 +1,10 @@
 # SIMULATION CHECKS
 # Both run in poppy from an all-X start. The shift also runs in Verilator
 # (scan-shift-verilator), as sign-off runs its testbench there.
+LAYOUT_DIR     ?= build/layout
 SCAN_DIR       := build/scan
-SCAN_NETLIST   ?= build/layout/$(TOP)_placed.v
-SCAN_RECORD    ?= build/layout/scan_chains.txt
+SCAN_NETLIST   ?= $(LAYOUT_DIR)/$(TOP)_placed.v
+SCAN_RECORD    ?= $(LAYOUT_DIR)/scan_chains.txt
 SIM_THREADS    ?= 4
 RESET_DIR      := build/reset
 # tlast and tuser are sidebands that the stream protocol reads only with tvalid, and
@@ -27,7 +28,7 @@ scan-shift: $(SCAN_NETLIST)
 	$(call scan_shift,$(SCAN_DIR)/placed,$(SCAN_NETLIST))
 
 # The same shift on the routed netlist, clock trees and repair buffers in.
-SCAN_FINAL ?= build/layout/$(TOP)_final.v
+SCAN_FINAL ?= $(LAYOUT_DIR)/$(TOP)_final.v
 
 scan-shift-final: $(SCAN_FINAL)
 	$(call scan_shift,$(SCAN_DIR)/final,$(SCAN_FINAL))
