@@ -53,5 +53,5 @@ signoff: layout-gds
 	for target in layout-check-final layout-clocks-final scan-shift-final reset-check views; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

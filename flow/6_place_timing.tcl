@@ -42,6 +42,14 @@ foreach name {clk_fast clk_slow clk_up clk_dn hclk clk_core_out} {
   }
 }
 
+# Setup repair removed two port buffers in run 10, so they are kept from
+# here on; the nets behind them can still be buffered.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # ELECTRICAL REPAIR
 # High-fanout nets, slew and capacitance are mended before the cells are legalized.
 estimate_parasitics -placement
