@@ -42,11 +42,42 @@ foreach name {clk_fast clk_slow clk_up clk_dn hclk clk_core_out} {
   }
 }
 
-# Setup repair removed two port buffers in run 10, so they are kept from
-# here on; the nets behind them can still be buffered.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-    $inst setDoNotTouch 1
+# buffer_ports left ahb_hsize[0] and fe_tuser[1] without a buffer (run 11),
+# so each input that still meets logic gets one here. Buffers and port nets
+# are then kept from repair, whose restructuring otherwise hangs new gates
+# on a port net; the nets behind the buffers can still be buffered.
+set port_buffer_pattern {^(input|output)[0-9]+$|^port_buffer_|^scan_out_buffer_}
+set added 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getName] in {clk_fast clk_slow clk_up clk_dn hclk clk_core_out} || $net eq "NULL" ||
+      [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loose 0
+  foreach iterm [$net getITerms] {
+    if {![regexp $port_buffer_pattern [[$iterm getInst] getName]]} {
+      incr loose
+    }
+  }
+  if {$loose > 0 && [$port getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_$added
+    incr added
+  } elseif {$loose > 0} {
+    puts "output [$port getName] meets logic without a buffer"
+  }
+}
+puts "port buffers added after buffer_ports: $added"
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} &&
+      [$port getName] ni {clk_fast clk_slow clk_up clk_dn hclk clk_core_out}} {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[regexp $port_buffer_pattern [[$iterm getInst] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
   }
 }
 
