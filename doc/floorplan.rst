@@ -69,29 +69,30 @@ origin on the manufacturing grid (1 nm).
 Widths
 ------
 
-The core is 205.09 um wide (3,798 sites).
+The core is 236.63 um wide (4,382 sites) and the die 240.95 um.
 
 +--------------------------+-------------+---------------------------------+
 | part, west to east       | width (um)  | holds                           |
 +==========================+=============+=================================+
-| west band                | 15.66       | head-side chain port FIFOs      |
+| west band                | 31.43       | head-side chain port FIFOs      |
 +--------------------------+-------------+---------------------------------+
 | macro rows               | 173.76      | four pairs each                 |
 +--------------------------+-------------+---------------------------------+
-| east band                | 15.67       | tail-side chain port FIFOs      |
+| east band                | 31.44       | tail-side chain port FIFOs      |
 +--------------------------+-------------+---------------------------------+
 
 The rows are centred. In the middle band the register-file pair stands under
 the third Gram pair with its channel in line with that pair's channel
-(x = 102.54 to 137.62 um from the core's west edge), and the alignment buffer
-under the fourth pair (x = 145.98 to 189.42 um). The chain adder has the
+(x = 118.31 to 153.39 um from the core's west edge), and the alignment buffer
+under the fourth pair (x = 161.75 to 205.19 um). The chain adder has the
 8.36 um between them and the area west of them, between the solver and the
 alignment buffer.
 
 Heights
 -------
 
-The core is 198.18 um high (734 rows). From south to north:
+The core is 228.42 um high (846 rows) and the die 232.74 um. From south to
+north:
 
 +--------------------------+-------------+---------------------------------+
 | part                     | height (um) | holds                           |
@@ -100,7 +101,7 @@ The core is 198.18 um high (734 rows). From south to north:
 +--------------------------+-------------+---------------------------------+
 | store row                | 42.00       | estimates west, weights east    |
 +--------------------------+-------------+---------------------------------+
-| middle band              | 96.24       | MAC array, chain adder, solver, |
+| middle band              | 126.48      | MAC array, chain adder, solver, |
 |                          |             | sequencer, two macro pairs      |
 +--------------------------+-------------+---------------------------------+
 | Gram row                 | 42.00       | Gram bank 0 to 7                |
@@ -112,15 +113,10 @@ The core is 198.18 um high (734 rows). From south to north:
 The Gram row is put at the highest multiple of 2.16 um that leaves at least
 the 8.64 um north band, which rounds the band up to 9.30 um. The alignment
 buffer (84 um) is centred in the middle band on the 2.16 um grid, which
-leaves 5.52 um below it and 6.72 um above it for wires along the rows. The
+leaves 20.64 um below it and 21.84 um above it for wires along the rows. The
 register-file pair hangs 12.0 um below the Gram row (10 um asked, rounded
 down to the grid), with the register file's top 1.92 um below the Gram
-macro's. Its centre lies at (120.1, 113.9) um against a core centre of
-(102.5, 99.1) um.
-
-The stack needs 8.64 + 42 + 84 + 42 + 8.64 = 185.3 um plus the two wiring
-gaps beside the alignment buffer, so 198 um leaves about 6 um for each gap.
-A lower core must shrink the bands or those gaps first.
+macro's.
 
 Outline
 -------
@@ -131,13 +127,29 @@ aspect ratio of 1.3 at most:
 
     core area = (macros + cells after routing + taps) / 0.56
 
-With 15,028 um2 of macros, 5,500 to 7,000 um2 of cells after synthesis, up to
-8,000 hold buffers at the macro inputs, and 76 um2 of taps, the estimate is
-about 40,500 um2, so 205 x 198 um. Both values are settings
-(``core_width`` and ``core_height``), rounded up to whole sites and rows.
-The row width (173.76 um) and the stack height (about 185 um) are the lower
-bounds. A wider core widens the side bands, and a taller one the bands and
-gaps of the middle band.
+Run 7, the first full pass with port buffers, routed 29,937 um2 of cells,
+taps and macros (filler and decap cells aside) in a trial outline of
+235.0 x 227.0 um, which it filled to 56.1%. Run 9 then added the grid's M2
+rails and denser M5 straps, which took routing space and brought more
+repair buffers: 30,098 um2 in 235.8 x 227.6 um, again 56.1%. We therefore
+size the core from run 9's routed area at 56% (53,746 um2) and keep 0.5%
+for the repair that every new placement moves, which gives 236.6 x 228.4
+um at the same proportions. The flow rounds them to whole sites and rows.
+The outline was frozen at RTL freeze with these figures:
+
++--------------------------+------------------+---------------------+
+| item                     | width x height   | area (um2)          |
+|                          | (um)             |                     |
++==========================+==================+=====================+
+| core                     | 236.63 x 228.42  | 54,051              |
++--------------------------+------------------+---------------------+
+| die (core and 2.16 um    | 240.95 x 232.74  | 56,078              |
+| margins)                 |                  |                     |
++--------------------------+------------------+---------------------+
+
+The aspect ratio is 1.04. The routed layout of run 10 in this outline
+fills 55.5% of the core (29,985 um2). The row width (173.76 um) and the
+stack height (about 185 um) are the lower bounds of the outline.
 
 Halos and blockages
 -------------------
@@ -196,29 +208,42 @@ Power grid
 +--------+----------------------------+-----------+---------+-----------------+
 | layer  | shape                      | width (um)| pitch   | joins           |
 +========+============================+===========+=========+=================+
-| M1     | rails on the rows          | 0.018     | 0.27    | M5              |
+| M1     | rails on the rows          | 0.018     | 0.27    | M2              |
 +--------+----------------------------+-----------+---------+-----------------+
-| M5     | straps over the core       | 0.12      | 10.8    | M1, M8          |
+| M2     | rails over the M1 rails    | 0.018     | 0.27    | M1, M5          |
++--------+----------------------------+-----------+---------+-----------------+
+| M5     | straps over the core       | 0.12      | 5.4     | M2, M8          |
 +--------+----------------------------+-----------+---------+-----------------+
 | M5     | straps over each macro     | 0.12      | 2.16    | macro M4 pins,  |
-|        |                            |           |         | M6              |
+|        |                            |           |         | M6, M8          |
 +--------+----------------------------+-----------+---------+-----------------+
 | M6     | straps over each macro     | 0.288     | 4.32    | M5, M9          |
 +--------+----------------------------+-----------+---------+-----------------+
-| M8     | mesh over the block        | 1.6       | 10.8    | M5, M9          |
+| M8     | mesh over the block        | 0.504     | 8.64    | M5, M9          |
 +--------+----------------------------+-----------+---------+-----------------+
-| M9     | mesh over the block, pins  | 1.6       | 10.8    | M8, M6          |
+| M9     | mesh over the block, pins  | 0.504     | 8.64    | M8, M6          |
 +--------+----------------------------+-----------+---------+-----------------+
 
 Pitches count one VDD and one VSS strap. We add narrow M5 straps over the
 core, which the specification's grid does not list. The M8 straps run the
 full width, so a via stack from the rails straight to M9 would short every
 rail that lies under an M8 strap of the other net. The rails therefore
-climb to M5, and M5 to M8. The stacks through V6 (M5 to M8, M6 to M9) use a
-cut pitch of 0.078 um and M8 to M9 one of 0.114 um, for the kit's V6 and V8
-spacing. No design-rule check has judged these vias yet. The kit gives M8 and M9
-no resistance, so the flow sets the extraction rules' values (8.4e-3 and
-8.9e-3) for the grid checks.
+climb to M5, and M5 to M8.
+
+The first grid had M1 rails alone, core straps at 10.8 um and 1.6 um mesh
+straps. Its static drop reached 3.3% (run 8, 2.4% on VSS): a 0.018 um M1
+rail has about 70 ohm/um, and rail pieces beside the macro pairs reached a
+strap only through long runs of it. M2 rails over the M1 rails and core
+straps at 5.4 um brought the drop to 0.94% on VDD and 1.11% on VSS (run 9,
+83.6 mW at TT on the workload). The via stacks from the M5 straps to M8,
+and from the macro M6 straps to M9, take the width of the upper strap for
+their M6 and M7 pads, and the kit's deck allows at most 0.64 um there, at
+an odd multiple of the 0.072 um M7 width. The mesh straps are therefore
+0.504 um wide. V6 cuts stand 0.08 um apart (0.078 um gave 0.044 um of
+spacing against 0.045 um), and V8 cuts 0.114 um. A grid-only layout with
+these settings shows none of the deck's rules that stock blocks pass. The
+kit gives M8 and M9 no resistance, so the flow sets the extraction rules'
+values (8.4e-3 and 8.9e-3) for its own timing.
 
 Clock mux
 ---------
@@ -245,9 +270,11 @@ block's longest chain as short as it can be. Within a clock the flops are
 walked in a serpentine over 10.8 um strips and the walk is cut into chains
 whose lengths differ by one at most. A chain that would end on a flop whose
 D comes from another clock's register (a synchronizer's first stage) swaps
-its last two flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``,
-which gets a buffer of its own. The order is written to
-``build/layout/scan_chains.txt``.
+its last two flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+The last flop reaches the port through an AND gate with ``scan_en`` and a
+port buffer, so that in the functional modes the port stays low and does
+not carry a register of one clock to a port timed on another. The order is
+written to ``build/layout/scan_chains.txt``.
 
 Flow
 ----
@@ -268,7 +295,8 @@ Flow
 +--------------------+-----------------------------------------------------+
 | 5_scan_stitch      | 16 chains                                           |
 +--------------------+-----------------------------------------------------+
-| 6_place_timing     | timing-driven global placement, detailed placement, |
+| 6_place_timing     | timing-driven global placement, port buffers,       |
+|                    | electrical and setup repair, detailed placement,    |
 |                    | placement and grid checks, reports, outputs         |
 +--------------------+-----------------------------------------------------+
 
@@ -292,8 +320,10 @@ the flow's settings, and fails on any of these:
 +--------------------------+---------------------------------------------------+
 | rule                     | holds when                                        |
 +==========================+===================================================+
-| utilization              | cells, taps and macros fill at most 56% of the    |
-|                          | core, and the aspect ratio is 1.3 at most         |
+| utilization              | cells, taps and macros (filler and decap cells    |
+|                          | aside) fill at most 56% of the core, the aspect   |
+|                          | ratio is 1.3 at most, and at most 28% of the      |
+|                          | standard cells are SLVT                           |
 +--------------------------+---------------------------------------------------+
 | keep-outs                | every instance is placed, no cell lies in a macro |
 |                          | halo or a hard blockage, every pin edge has its   |
@@ -467,26 +497,27 @@ with extracted wires, and ``make layout-clocks-fails`` shows it rejecting
 the placed database and a clk_core insertion limit of 250 ps.
 
 +--------------------------+--------+-----------------------+-----------------------+
-| clock                    | corner | after the tree        | routed, extracted     |
-|                          |        | (insertion, skew, ps) | (insertion, skew, ps) |
+| clock                    | corner | after the tree, run 6 | routed, extracted,    |
+|                          |        | (insertion, skew, ps) | run 10                |
 +==========================+========+=======================+=======================+
-| clk_core                 | SS     | 336.5, 26.9           | 293.4, 25.9           |
+| clk_core                 | SS     | 336.5, 26.9           | 299.9, 30.1           |
 +--------------------------+--------+-----------------------+-----------------------+
-| clk_core                 | FF     | 229.3, 34.3           | 188.4, 24.8           |
+| clk_core                 | FF     | 229.3, 34.3           | 195.1, 24.3           |
 +--------------------------+--------+-----------------------+-----------------------+
-| clk_up                   | SS     | 210.0, 8.5            | 174.0, 10.7           |
+| clk_up                   | SS     | 210.0, 8.5            | 226.7, 20.0           |
 +--------------------------+--------+-----------------------+-----------------------+
-| clk_dn                   | SS     | 202.0, 5.7            | 163.4, 17.6           |
+| clk_dn                   | SS     | 202.0, 5.7            | 164.5, 11.7           |
 +--------------------------+--------+-----------------------+-----------------------+
-| hclk                     | SS     | 154.6, 7.9            | 127.4, 10.0           |
+| hclk                     | SS     | 154.6, 7.9            | 125.6, 6.5            |
 +--------------------------+--------+-----------------------+-----------------------+
-| ``clk_core_out`` offset  | SS     | +12.9                 | -6.2                  |
+| ``clk_core_out`` offset  | SS     | +12.9                 | -4.3                  |
 +--------------------------+--------+-----------------------+-----------------------+
-| ``clk_core_out`` offset  | FF     | +14.6                 | -4.1                  |
+| ``clk_core_out`` offset  | FF     | +14.6                 | -1.3                  |
 +--------------------------+--------+-----------------------+-----------------------+
 
-The figures are those of func_fast. func_slow and shift differ by less
-than 0.2 ps, because the modes share the tree below the mux.
+The figures are those of func_fast. The other modes share the tree below
+the mux; the mux's own path differs by mode, which moves clk_core by up to
+1 ps (func_slow reads 299.0 ps at SS in run 10).
 
 Routing
 -------
@@ -499,7 +530,7 @@ kit's technology LEF states no antenna rules, so the antenna check finds
 nothing, and the kit has no diode cell. Filler and decap cells of all
 three threshold voltages fill the rows, each beside its own implant, and
 the router checks every rule again with them in place. No metal fill is
-added.
+added, because the kit's KLayout deck has no density rule.
 
 KLayout merges the kit's cell layouts into the final DEF (``make
 layout-gds``). The macros have no layout in the kit and stay empty cells.
@@ -551,3 +582,45 @@ synthesis:
 | sign-off slack and clocks | pass: setup +44.7 ps, hold +14.4 ps, clock   |
 |                           | slew 35 ps at TT, port skew 14 ps            |
 +---------------------------+----------------------------------------------+
+
+The pass in the frozen outline (run 10), with buffers at every data port,
+the gated scan outputs and the final grid:
+
++---------------------------+----------------------------------------------+
+| item                      | result                                       |
++===========================+==============================================+
+| stage times (s)           | 41, 261, 233, 182 and 102 for stages 7 to 11 |
++---------------------------+----------------------------------------------+
+| clock buffers             | 566                                          |
++---------------------------+----------------------------------------------+
+| hold buffers              | 2,889                                        |
++---------------------------+----------------------------------------------+
+| port buffers              | 437 inputs, 388 outputs, 16 scan outputs     |
++---------------------------+----------------------------------------------+
+| global route              | 525 tracks over the kept-back capacity on    |
+|                           | 510 edges, none over the full capacity       |
++---------------------------+----------------------------------------------+
+| detailed route            | 0 violations, 968 mm of wire                 |
++---------------------------+----------------------------------------------+
+| cells                     | 99,590 (SLVT 7.0%), 55.5% of the core with   |
+|                           | taps and macros                              |
++---------------------------+----------------------------------------------+
+| worst setup, SS, extracted| +22.5 ps (func_fast), +462 ps (func_slow),   |
+|                           | +3,501 ps (shift)                            |
++---------------------------+----------------------------------------------+
+| worst hold, FF, extracted | +12.1 ps                                     |
++---------------------------+----------------------------------------------+
+
+Hand-off views
+--------------
+
+``make views`` writes the views for chip integration into
+``build/layout/views/`` from the final database: a timing view (Liberty)
+for each mode at SS and FF, each in a session of its own with only that
+corner's libraries loaded, because with both loaded the fast view takes
+the slow corner's clock-to-output and hides hold misses at the top. The
+constraints are read without the port driver, which a timing model would
+count into every arc. The SS session of each mode writes the mode's SDC as
+the timer read it, and the first session also writes the abstract (LEF),
+the netlist and the parasitics (SPEF, the kit's one set of extraction
+rules). The GDS is copied beside them.

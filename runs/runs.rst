@@ -25,8 +25,37 @@ placer; utilization is that area over the core.
 |     | x 232                | func_slow   | +315   | 0     | +15.1  | tracks   |     |                |                          |
 |     |                      | shift       | +3,553 | 0     | +15.1  | at GR    |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 7   | final (routed), 235  | func_fast   | +74.2  | 0     | +12.6  | 385      | 0   | 29,937, 56.1%  | outline and ports        |
+|     | x 227, output        |             |        |       |        |          |     |                |                          |
+|     | buffers              |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 8   | final (routed),      | func_fast   | +32.1  | 0     | +15.1  | 374      | 0   | 30,015, 55.9%  | outline and ports        |
+|     | 235.8 x 227.6, all   | func_slow   | +570   | 0     | +15.1  |          |     |                |                          |
+|     | port buffers         | shift       | +3,532 | 0     | +15.1  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 9   | final (routed),      | func_fast   | +29.6  | 0     | +14.0  | 534      | 0   | 30,098, 56.1%  | power grid               |
+|     | 235.8 x 227.6, new   | func_slow   | +597   | 0     | +14.0  |          |     |                |                          |
+|     | grid                 | shift       | +3,589 | 0     | +14.0  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 10  | final (routed),      | func_fast   | +22.5  | 0     | +12.1  | 525      | 0   | 29,985, 55.5%  | power grid; full         |
+|     | 236.6 x 228.4,       | func_slow   | +462   | 0     | +12.1  |          |     |                | sign-off runs            |
+|     | frozen outline       | shift       | +3,501 | 0     | +12.1  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 11  | final (routed),      | func_fast   | +16.9  | 0     | +14.3  | 580      | 0   | 30,008, 55.5%  | full sign-off runs       |
+|     | port buffers kept    | func_slow   | +409   | 0     | +14.3  |          |     |                |                          |
+|     |                      | shift       | +3,592 | 0     | +14.3  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 12  | final (routed), 14   | func_fast   | +12.8  | 0     | +11.2  | 478      | 0   | 30,011, 55.5%  | full sign-off runs       |
+|     | more port buffers,   | func_slow   | +407   | 0     | +11.2  |          |     |                |                          |
+|     | port nets kept       | shift       | +3,526 | 0     | +11.2  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
-+3,667 ps (shift). Run 6's slacks are the flow's own, on its extracted
-wires: setup at SS, hold the worst of both corners (FF). Its DRC column is the router's own check; the sign-off command's DRC
-deck has not run.
++3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
+extracted wires: setup at SS, hold the worst of both corners (FF). The
+overflow column counts global-route tracks over the 25% of capacity kept
+back; no run went over the full capacity. The DRC column is the router's
+own check after fill. The sign-off command's findings on the layouts of
+runs 6 and 10 are in the records of the first sign-off run and of the
+final sign-off run. From run 7 on, utilization leaves filler and decap
+cells out.
