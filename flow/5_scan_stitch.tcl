@@ -193,11 +193,17 @@ foreach chain $chains {
   set out_net [odb::dbNet_create $block scan_out_$index]
   [$buffer findITerm Y] connect $out_net
   $scan_out connect $out_net
+  # The gate stands by the last flop and the buffer by the pin, so that the
+  # port's wire is short; run 12 had 323 ps of slew with both by the flop.
   set last_box [[lindex $members end] getBBox]
-  foreach inst [list $gate $buffer] {
-    $inst setLocation [$last_box xMin] [$last_box yMin]
-    $inst setPlacementStatus PLACED
-  }
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core_box [$block getCoreArea]
+  set buffer_x [expr {min(max([$pin_box xCenter], [$core_box xMin]), [$core_box xMax] - 1000)}]
+  set buffer_y [expr {min(max([$pin_box yCenter], [$core_box yMin]), [$core_box yMax] - 1000)}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
 
   puts $record "chain $index clock $clock length [llength $members]"
   foreach inst $members {
