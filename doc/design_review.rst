@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second round of cases came later,
 also from reading the plan. Each finding below holds a failing case, its
 severity, the fix, and the bench run or flow run that covers it. Bench runs
-are named by their ``+test=`` value (see the verification plan); a dash in the
-last column means that the covering run does not exist yet.
+are named by their ``+test=`` value (see the verification plan), and layout
+runs by their number in the run table.
 
 First review
 ------------
@@ -36,14 +36,14 @@ First review
 | R6  | Nine Gram macros and the register file   | high     | Eight Gram macros in the north row, the  | floorplan check; first placed |
 |     | did not fit one row.                     |          | ninth paired with the register file.     | run                           |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| R7  | The IR budget left out the macros' clock | medium   | Grid sized on the sign-off figure; idle  | sign-off ``ir`` (first full   |
-|     | power.                                   |          | stores' clocks gated.                    | pass) -                       |
+| R7  | The IR budget left out the macros' clock | medium   | Grid sized on the sign-off figure; idle  | sign-off ``ir``, run 10: VDD  |
+|     | power.                                   |          | stores' clocks gated.                    | 0.60%, VSS 0.88%              |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| R8  | The mux in the north band gave 450 to    | medium   | Mux at the sink centroid, SLVT cells.    | clock script (first tree) -   |
-|     | 500 ps of insertion.                     |          |                                          |                               |
+| R8  | The mux in the north band gave 450 to    | medium   | Mux at the sink centroid, SLVT cells.    | clock script, run 12: 298 ps  |
+|     | 500 ps of insertion.                     |          |                                          | at SS                         |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| R9  | 56% utilization left no room for hold    | medium   | Outline frozen from the first routed     | utilization script (first     |
-|     | buffers at the macro inputs.             |          | area.                                    | full pass) -                  |
+| R9  | 56% utilization left no room for hold    | medium   | Outline frozen from the first routed     | floorplan check on the routed |
+|     | buffers at the macro inputs.             |          | area.                                    | DEF, run 12: 55.5%            |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | R10 | The alignment buffer, addressed by tone  | medium   | Free-running counts modulo 256; stall    | bench ``deep``                |
 |     | in the symbol, overwrote partials at 27  |          | when full; tone bits checked.            |                               |
@@ -54,10 +54,10 @@ First review
 | M2  | A rank-4 Gram matrix gives a zero pivot. | low      | Pivot floor with an event bit; accuracy  | bench ``singular``; model     |
 |     |                                          |          | reported by the model.                   | accuracy table                |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| M3  | fakeram drives X without ``ce_in``.      | low      | Read data registered the cycle after the | gate-level runs -             |
+| M3  | fakeram drives X without ``ce_in``.      | low      | Read data registered the cycle after the | sign-off ``gatesim``, run 12  |
 |     |                                          |          | read.                                    |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| M4  | A 14 um macro spacing rule came from     | low      | Dropped.                                 | sign-off ``placement`` -      |
+| M4  | A 14 um macro spacing rule came from     | low      | Dropped.                                 | sign-off ``placement``, run 12|
 |     | another kit.                             |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | M5  | An ICG with its test pin held at 1 passes| low      | The shift constraints force the mux by   | early sign-off in ``shift``   |
@@ -73,7 +73,7 @@ Second review
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | id  | failing case                             | severity | fix                                      | covered by                    |
 +=====+==========================================+==========+==========================================+===============================+
-| N1  | ``clk_core_out`` was not bounded against | high     | ``clk_core_out`` is a balanced leaf of   | clock script -                |
+| N1  | ``clk_core_out`` was not bounded against | high     | ``clk_core_out`` is a balanced leaf of   | clock script, run 12: +1.1 ps |
 |     | the mean core arrival, so the front-end  |          | the clk_core tree with a stated load,    |                               |
 |     | and output ports could sign off clean    |          | held within 80 ps of the mean arrival.   |                               |
 |     | and fail at the sink by 200 ps.          |          |                                          |                               |

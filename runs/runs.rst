@@ -49,6 +49,10 @@ placer; utilization is that area over the core.
 |     | more port buffers,   | func_slow   | +407   | 0     | +11.2  |          |     |                |                          |
 |     | port nets kept       | shift       | +3,526 | 0     | +11.2  |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 13  | final (routed),      | func_fast   | +21.5  | 0     | +12.6  | 565      | 0   | 30,050, 55.6%  | full sign-off runs       |
+|     | scan-out buffers by  | func_slow   | +475   | 0     | +12.6  |          |     |                |                          |
+|     | their pins           | shift       | +3,445 | 0     | +12.6  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
