@@ -63,3 +63,7 @@ own check after fill. The sign-off command's findings on the layouts of
 runs 6 and 10 are in the records of the first sign-off run and of the
 final sign-off run. From run 7 on, utilization leaves filler and decap
 cells out.
+
+``runs/signoff.csv`` holds the main figures of the last full sign-off run,
+written by the sign-off command itself (``make signoff
+SIGNOFF_FLAGS=--record``); its ``record`` check compares later runs with it.
