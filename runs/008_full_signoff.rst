@@ -91,12 +91,13 @@ ran with 6 cores:
     PASS  slack        72 of 72 items passed, 2296 s
     PASS  drc          3 of 3 items passed, 5460 s
 
-Every check that has reported passed but electrical: lock, placement,
+Every check passed but electrical: lock, placement,
 size, design, structure, grid, equiv, lvs, crossings, parasitics, slack,
 corners, ir, coverage, rtl, routing, macros, bench, gatesim, drc and
-mutants. The checks sdc, constrained, exceptions, clocks and goals, which
-the run takes last, had not reported when this record was written; on run
-10 they passed with the same constraints.
+mutants, then exceptions, constrained, clocks, sdc and goals. The run
+took 134 minutes and ended SIGNOFF FAIL with 27 checks passed. Its main
+figures: setup +25.6 ps (func_fast, SS), hold +10.8 ps (FF), static drop
+VDD 0.75% and VSS 0.89%, 83.4 mW at TT, 4,708 crossings, 55.5%.
 
 The port buffers now pass, and the kept buffer of ``scan_out[2]``, which
 stood by the chain's last flop, drove the wire to the north edge with
