@@ -107,3 +107,9 @@ max = 24.0
 [[goal]]
 figure = "bench_passthrough_slow_ns"
 max = 32.0
+
+# Outline frozen at RTL freeze: die 240.95 x 232.74 um (core 236.63 x 228.42 um
+# at 56% utilization of the routed cells, taps and macros; aspect 1.04).
+[[goal]]
+figure = "die_area_um2"
+max = 56080.0
