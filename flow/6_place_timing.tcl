@@ -33,7 +33,7 @@ proc unbuffer_port {name} {
 }
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach name {clk_fast clk_slow clk_up clk_dn hclk clk_core_out} {
+foreach name $clock_ports {
   unbuffer_port $name
   foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
     if {[regexp {^(input|output)[0-9]+$} [[$iterm getInst] getName]]} {
@@ -50,7 +50,7 @@ set port_buffer_pattern {^(input|output)[0-9]+$|^port_buffer_|^scan_out_buffer_}
 set added 0
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
-  if {[$port getName] in {clk_fast clk_slow clk_up clk_dn hclk clk_core_out} || $net eq "NULL" ||
+  if {[$port getName] in $clock_ports || $net eq "NULL" ||
       [$net getSigType] in {POWER GROUND}} {
     continue
   }
@@ -71,7 +71,7 @@ puts "port buffers added after buffer_ports: $added"
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} &&
-      [$port getName] ni {clk_fast clk_slow clk_up clk_dn hclk clk_core_out}} {
+      [$port getName] ni $clock_ports} {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
       if {[regexp $port_buffer_pattern [[$iterm getInst] getName]]} {
@@ -80,6 +80,37 @@ foreach port [[ord::get_db_block] getBTerms] {
     }
   }
 }
+
+# PORT BUFFERS AT THEIR PINS
+# Timing-driven placement had pulled the buffers of high-fanout inputs up to
+# 36 um into the core (run 13), which leaves a long port wire to the top's
+# driver or load. Each buffer is put by its pin and kept there; the net
+# behind it is buffered by the repair below.
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set kept {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getName] in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core_box xMin]), [$core_box xMax] - 1000)}]
+  set y [expr {min(max([$pin_box yCenter], [$core_box yMin]), [$core_box yMax] - 1000)}]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[regexp $port_buffer_pattern [$buffer getName]]} {
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend kept $buffer
+    }
+  }
+}
+detailed_placement
+foreach buffer $kept {
+  $buffer setPlacementStatus FIRM
+}
+puts "port buffers kept by their pins: [llength $kept]"
 
 # ELECTRICAL REPAIR
 # High-fanout nets, slew and capacitance are mended before the cells are legalized.

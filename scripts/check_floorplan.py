@@ -297,6 +297,47 @@ def check_pins(layout, report):
                "%d wrong%s" % (len(layers), (", first " + layers[0]) if layers else ""))
 
 
+def check_port_buffers(layout, config, report):
+    reach = float(config["port_buffer_reach"][0])
+    clock_ports = set(config["clock_ports"])
+    pattern = re.compile(r"(input|output)\d+|port_buffer_\d+|scan_out_buffer_\d+")
+    terms_of = {}
+    for name, net in layout["nets"].items():
+        for instance, pin in net["terms"]:
+            if instance == "PIN":
+                terms_of[pin] = net["terms"]
+    far = []
+    missing = []
+    unread = 0
+    worst = 0.0
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND") or plain(name) in clock_ports:
+            continue
+        terms = terms_of.get(name, [])
+        if all(instance == "PIN" for instance, _ in terms):
+            unread += 1
+            continue
+        buffers = [instance for instance, _ in terms
+                   if pattern.fullmatch(plain(instance)) and instance in layout["components"]]
+        if not buffers:
+            missing.append(plain(name))
+            continue
+        for buffer in buffers:
+            component = layout["components"][buffer]
+            if not component["placed"] or pin["placed"] is None:
+                missing.append(plain(name))
+                continue
+            distance = (abs(component["origin"][0] - pin["placed"][0]) +
+                        abs(component["origin"][1] - pin["placed"][1]))
+            worst = max(worst, distance)
+            if distance > reach:
+                far.append("%s %.1f um from %s" % (plain(buffer), distance, plain(name)))
+    report.add("port buffers", not far and not missing,
+               "worst %.1f um (%.1f allowed), %d far, %d without a placed buffer, %d unread%s" %
+               (worst, reach, len(far), len(missing), unread,
+                (", first " + (far + missing)[0]) if far or missing else ""))
+
+
 def check_macros(layout, macros, config, core, report):
     channel = float(config["channel"][0])
     blocks = {plain(name): c for name, c in layout["components"].items() if macros[c["master"]]["class"] == "BLOCK"}
@@ -573,7 +614,7 @@ def main():
     try:
         config = read_config(args.config)
         for key in ("channel", "row_halo", "pin_keepout", "band_north", "band_south", "macro_grid",
-                    "scan_chains", "clock_mux_path", "clock_mux_region"):
+                    "scan_chains", "clock_mux_path", "clock_mux_region", "port_buffer_reach", "clock_ports"):
             if key not in config:
                 raise CheckError("%s does not set %s" % (args.config, key))
         lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
@@ -593,6 +634,7 @@ def main():
         check_placed(layout, macros, report)
         check_keepouts(layout, macros, config, report)
         check_pins(layout, report)
+        check_port_buffers(layout, config, report)
         check_macros(layout, macros, config, core, report)
         check_routing(layout, report)
         check_clock_mux(layout, macros, config, core, report)
