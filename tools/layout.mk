@@ -181,5 +181,8 @@ $(LAYOUT_VIEWS)/$(TOP).gds: $(LAYOUT_GDS)
 	cp $(LAYOUT_GDS) $@
 
 .PHONY: layout-check-final layout-picture-final views
+# Each view names the commit and layout that made it; MANIFEST.txt lists
+# them with their checksums.
 views: $(VIEW_FILES) $(LAYOUT_VIEWS)/$(TOP).gds
-	ls -l $(LAYOUT_VIEWS)
+	python3 scripts/stamp_views.py $(LAYOUT_VIEWS) --layout $(LAYOUT_DIR) \
+	  --commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints rtl scripts tools || echo -modified)
