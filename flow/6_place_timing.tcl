@@ -5,6 +5,12 @@ read_constraints $sdc_files
 load_timing
 
 # TIMING-DRIVEN PLACEMENT
+# The placer swells cells where its own global routes run short of capacity.
+# It is given the capacity that global routing will keep, since against the
+# full capacity it left the Gram bank's and chain adder's logic packed under
+# the Gram row, 565 tracks over the reserve at global routing (run 13).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
 # PORT BUFFERS
