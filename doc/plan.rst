@@ -596,54 +596,137 @@ gate. ``test_mode`` forces the mux to clk_slow.
 Size
 ----
 
-The first synthesis, at ASAP7 SS with ``MAC_COLUMNS`` = 4, gives the cell
-counts below (run 1 of the run records). They are the figures of the
-synthesis step of the flow, logic cells and registers with buffers and ties
-aside, and add up to the sign-off command's count of logic cells.
+We planned the block at about 50,000 logic cells, with about 2,500 cells for
+each MAC column, and gave no other unit a share. The first synthesis at ASAP7
+SS with ``MAC_COLUMNS`` = 4, the setting that carries one tone every 8 core
+cycles, counts 86,738 logic cells (run 1 of the run records). This count is
+now the planned size of the block. It is the sign-off command's count of
+logic cells, which leaves out the 240 buffers, 2 ties and 20 macros. The
+synthesized netlist holds no tap or fill cells, and no scan cells, because
+the flops are swapped after the floorplan. No function was padded to reach
+this size and none was cut to shrink it.
 
-+----------------------------------------+---------+-----------+
-| unit                                   | cells   | registers |
-+========================================+=========+===========+
-| MAC array                              | 27,989  | 5,645     |
-+----------------------------------------+---------+-----------+
-| front-end input                        | 798     | 241       |
-+----------------------------------------+---------+-----------+
-| estimate and weight stores             | 409     | 384       |
-+----------------------------------------+---------+-----------+
-| sequencer                              | 76      | 18        |
-+----------------------------------------+---------+-----------+
-| core logic between these units         | 666     | 0         |
-+----------------------------------------+---------+-----------+
-| solver                                 | 17,982  | 2,848     |
-+----------------------------------------+---------+-----------+
-| chain adder                            | 9,198   | 1,934     |
-+----------------------------------------+---------+-----------+
-| chain ports, head and tail side        | 17,216  | 5,116     |
-+----------------------------------------+---------+-----------+
-| Gram bank                              | 5,935   | 1,323     |
-+----------------------------------------+---------+-----------+
-| alignment buffer                       | 1,728   | 800       |
-+----------------------------------------+---------+-----------+
-| AHB registers                          | 1,265   | 415       |
-+----------------------------------------+---------+-----------+
-| equalized output                       | 581     | 150       |
-+----------------------------------------+---------+-----------+
-| clock mux                              | 196     | 70        |
-+----------------------------------------+---------+-----------+
-| top level and reset synchronizer       | 2,699   | 2         |
-+----------------------------------------+---------+-----------+
-| block                                  | 86,738  | 18,946    |
-+----------------------------------------+---------+-----------+
+The sign-off limits keep 100,000 cells as their planned size. Their size
+check allows 1.5 times that, and 86,738 passes it.
 
-The block is about 86,700 logic cells against a planned 50,000. The plan
-gives a MAC column about 2,500 cells, so the array's share is about 10,000;
-it is 2.8 times that. Most of the excess lies in the operand registers and
-selects of the MAC array (about 2,400 flops and 7,000 multiplexers), the
-working precision of the solver (18-bit operands and 32-bit accumulators)
-and the chain FIFOs, which hold 32 words of 137 bits in flops. A register
-costs about three cells in ASAP7 (the flop, an inverter after its QN output
-and a hold multiplexer). Three columns would come nearest 50,000, but a tone
-would then take 12 cycles, so ``MAC_COLUMNS`` stays at 4.
+The unit count script (``tools/unit_cells.py``) gives the counts below from
+the instance paths of the synthesized netlist. A cell that synthesis placed
+in ``deq_core`` or in the top module, outside any unit, is counted as glue.
+
++-------------------------------------+-----------+-------------+-------+-----------+
+| unit                                | planned   | synthesized | ratio | registers |
++=====================================+===========+=============+=======+===========+
+| MAC array                           | 10,000    | 27,989      | 2.80  | 5,645     |
++-------------------------------------+-----------+-------------+-------+-----------+
+| of which the four MAC columns       | 10,000    | 9,353       | 0.94  | 1,088     |
++-------------------------------------+-----------+-------------+-------+-----------+
+| of which the rest of the array      | not set   | 18,636      |       | 4,557     |
++-------------------------------------+-----------+-------------+-------+-----------+
+| solver                              | not set   | 17,982      |       | 2,848     |
++-------------------------------------+-----------+-------------+-------+-----------+
+| chain ports, head and tail side     | not set   | 17,216      |       | 5,116     |
++-------------------------------------+-----------+-------------+-------+-----------+
+| chain adder                         | not set   | 9,198       |       | 1,934     |
++-------------------------------------+-----------+-------------+-------+-----------+
+| Gram bank                           | not set   | 5,935       |       | 1,323     |
++-------------------------------------+-----------+-------------+-------+-----------+
+| alignment buffer                    | not set   | 1,728       |       | 800       |
++-------------------------------------+-----------+-------------+-------+-----------+
+| AHB registers                       | not set   | 1,265       |       | 415       |
++-------------------------------------+-----------+-------------+-------+-----------+
+| front-end input                     | not set   | 798         |       | 241       |
++-------------------------------------+-----------+-------------+-------+-----------+
+| equalized output                    | not set   | 581         |       | 150       |
++-------------------------------------+-----------+-------------+-------+-----------+
+| estimate and weight stores          | not set   | 409         |       | 384       |
++-------------------------------------+-----------+-------------+-------+-----------+
+| clock mux                           | not set   | 196         |       | 70        |
++-------------------------------------+-----------+-------------+-------+-----------+
+| sequencer                           | not set   | 76          |       | 18        |
++-------------------------------------+-----------+-------------+-------+-----------+
+| core reset synchronizer             | not set   | 6           |       | 2         |
++-------------------------------------+-----------+-------------+-------+-----------+
+| glue in ``deq_core``                | not set   | 666         |       | 0         |
++-------------------------------------+-----------+-------------+-------+-----------+
+| top-level glue                      | not set   | 2,693       |       | 0         |
++-------------------------------------+-----------+-------------+-------+-----------+
+| all units but the MAC array         | 40,000    | 58,749      | 1.47  | 13,301    |
++-------------------------------------+-----------+-------------+-------+-----------+
+| block                               | 50,000    | 86,738      | 1.73  | 18,946    |
++-------------------------------------+-----------+-------------+-------+-----------+
+
+Most of the excess is the cost of a register in this kit. Its flops have no
+enable, so a register that keeps its value needs a select in front of D that
+reads the register's own output. Synthesis uses only flops with an inverted
+output (DFFHQx4, the kit's one rising-edge flop with a true output, is
+barred because it has no scan twin), so most registers also drive an
+inverter. Registers with
+these two cells make 55% of the block:
+
++------------------------------------------------+--------+-------+
+| cells                                          | count  | share |
++================================================+========+=======+
+| registers                                      | 18,946 | 21.8% |
++------------------------------------------------+--------+-------+
+| hold selects in front of a register's D        | 13,580 | 15.7% |
++------------------------------------------------+--------+-------+
+| inverters on a register's output               | 15,048 | 17.3% |
++------------------------------------------------+--------+-------+
+| adder cells (FA, MAJ, XOR, XNOR)               | 4,229  | 4.9%  |
++------------------------------------------------+--------+-------+
+| other logic                                    | 34,935 | 40.3% |
++------------------------------------------------+--------+-------+
+| logic cells                                    | 86,738 | 100%  |
++------------------------------------------------+--------+-------+
+
+Per unit, the size comes from these registers and the logic in front of
+them. A figure of input logic counts the cells whose output reaches the named
+registers, each cell once, for the register nearest to it.
+
+- **MAC array.** The four columns (2,326 to 2,358 cells each) are within the
+  plan. The excess is the rest of the array, which was not planned: the
+  matrix, staging and inverse registers (2,400 flops) with 7,194 cells of
+  load and hold selects, the operand rows (384 flops, 2,154 cells), the
+  write data for the Gram bank, stores and partials (1,024 flops, 2,235
+  cells) and the results (256 flops, 1,243 cells).
+- **Solver.** The pipeline of the solver specification, with 18-bit operands
+  and 32-bit sums, keeps 1,570 of its 2,848 registers loading every cycle
+  without a hold select. The three 19x18 multipliers of the complex product
+  take 2,944 cells, the inverse square root 2,292 and the output engine 1,930.
+- **Chain ports.** Each port holds two FIFOs of 8 words of 137 bits in flops
+  (2,192 of its 2,558 registers), with about 4,440 cells of write and hold
+  logic and 1,300 of read selects.
+- **Chain adder.** A four-word FIFO of 128-bit Gram bank reads (512 flops),
+  the exponent table of 64 groups of 7 bits (448), the 256-bit equalized
+  output (256) and three 128-bit beat registers (384). The ``dn_tx`` beat
+  with the 32-bit and 16-bit saturating adds has 1,608 cells of input logic.
+- **Gram bank.** Write data, read data and address are registered at each of
+  the nine macros (1,224 flops), and 3,889 cells select the write data from
+  three requesters (MAC array, chain adder and solver).
+- **Alignment buffer.** Write data, macro read data and output read data are
+  registered at 256 bits each (768 of the 800 flops).
+- **AHB registers.** The configuration is held three times, as written, as
+  committed for the crossing and as the clk_core copy (255 flops).
+- **Front-end input.** The main and skid beat registers of 108 bits each
+  (216 of the 241 flops) with their hold selects.
+- **Equalized output.** The output and skid registers of 72 bits each (144
+  of the 150 flops), whose data bits take 375 cells of input logic.
+- **Estimate and weight stores.** Each registers 48 bits of read data from
+  each of its four macros (192 flops), as the memories require.
+- **Clock mux.** Synchronizers (34 of the 70 flops), the clock presence
+  counters and the switch control.
+- **Sequencer and core reset synchronizer.** Phase and group counts (18
+  flops) and one two-flop synchronizer.
+- **Glue in deq_core.** Inverters on the outputs of MAC array and front-end
+  registers (637 of the 666 cells).
+- **Top-level glue.** Inverters on the outputs of unit registers (1,812 of
+  the 2,693 cells, 529 for the MAC array, 474 for the chain adder and 436 for
+  the chain ports), and 881 cells on nets between units.
+
+Synchronizers are not a cause. The synchronizer wrappers hold 94 flops, 181
+cells with their logic, in the whole block. A MAC column is 2.7% of the
+block, so the number of columns does not set the size. We keep
+``MAC_COLUMNS`` at 4, because 3 columns take 12 cycles a tone.
 
 Known limits
 ------------
