@@ -176,6 +176,15 @@ foreach inst $all_macros {
   create_blockage -soft -region [lmap value [list $low $bottom $high $top] {um $value}]
 }
 
+# The Gram pair above the solver pair has only the gap between the pairs to
+# lead its channel's wires out west, so the gap is kept for wires. With logic
+# placed in it, global routing overflowed there in runs 13 to 15, the gap at
+# 12 and at 18 um alike.
+set upper_west [[lindex $gram [expr {2 * $solver_pair_column}]] getBBox]
+set upper_east [[lindex $gram [expr {2 * $solver_pair_column + 1}]] getBBox]
+set lower_top [expr {max([[[lindex $gram 8] getBBox] yMax], [[$solver_rf getBBox] yMax])}]
+create_blockage -soft -region [lmap value [list [$upper_west xMin] $lower_top [$upper_east xMax] [$upper_west yMin]] {um $value}]
+
 # PINS
 place_block_pins 0
 

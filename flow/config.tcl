@@ -23,7 +23,7 @@ set macro_grid 2.16                     ;# row height and M4 pitch in step
 set band_north 8.64
 set band_south 8.64
 set channel 10.0                        ;# between facing pin edges
-set pair_gap 10.0                       ;# Gram row to the solver pair
+set pair_gap 16.0                       ;# Gram row to the solver pair, kept for wires
 set solver_pair_column 2                ;# row pair above the solver pair
 set row_halo {2.16 0.54}                ;# rows end at the pin keep-out
 set pin_keepout 2.16                    ;# hard blockage at pin edges
