@@ -50,7 +50,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: layout-gds
 	status=0; \
-	for target in layout-check-final layout-clocks-final scan-shift-final reset-check views; do \
+	for target in layout-check-final layout-clocks-final scan-shift-final reset-check scan-enable-report views; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -183,7 +183,9 @@ foreach inst $all_macros {
 set upper_west [[lindex $gram [expr {2 * $solver_pair_column}]] getBBox]
 set upper_east [[lindex $gram [expr {2 * $solver_pair_column + 1}]] getBBox]
 set lower_top [expr {max([[[lindex $gram 8] getBBox] yMax], [[$solver_rf getBBox] yMax])}]
-create_blockage -soft -region [lmap value [list [$upper_west xMin] $lower_top [$upper_east xMax] [$upper_west yMin]] {um $value}]
+# Its west mouth is kept clear as well, where the wires turn into it.
+set gap_west [expr {[$upper_west xMin] - 2 * $mouth_depth}]
+create_blockage -soft -region [lmap value [list $gap_west $lower_top [$upper_east xMax] [$upper_west yMin]] {um $value}]
 
 # PINS
 place_block_pins 0
