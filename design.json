@@ -106,7 +106,7 @@
       "+test=resets",
       "+test=head_single",
       "+test=deep",
-      "+test=singular",
+      "+test=singular,rounding",
       "+test=ahb",
       "+test=backpressure",
       "+test=switch +seed=2",

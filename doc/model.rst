@@ -130,6 +130,12 @@ because the flag belongs to the node that solves.
 | tail_groups     | 3 of 3      | 24     | 1       | 1     | fast  | 10/10  | QPSK,      |
 |                 |             |        |         |       |       |        | 30 dB      |
 +-----------------+-------------+--------+---------+-------+-------+--------+------------+
+| tail_rounding   | 2 of 2      | 1      | 1       | 1     | fast  | 10/10  | QPSK,      |
+|                 |             |        |         |       |       |        | inverse    |
+|                 |             |        |         |       |       |        | next to a  |
+|                 |             |        |         |       |       |        | rounding   |
+|                 |             |        |         |       |       |        | boundary   |
++-----------------+-------------+--------+---------+-------+-------+--------+------------+
 
 A single node carries 8 layers on 4 antennas, so half the eigenvalues of its
 regularized Gram matrix are the noise variance alone. The inverse's exponent

@@ -122,21 +122,23 @@ Runs
 | ``slow``         | slow_stream         | Middle node in slow mode; measures the slow  |                       |
 |                  |                     | pass-through.                                |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
-| ``switch``       | two_slots           | Switch toward a stopped clk_fast, twice:     | R1, R3, N2            |
-|                  |                     | refused, SWITCH_REFUSED set, SWITCH_BUSY     |                       |
-|                  |                     | low again, every clk_core_out edge still     |                       |
-|                  |                     | from clk_slow. Slow to fast before           |                       |
-|                  |                     | slot 1, fast to slow in the gap after it,    |                       |
-|                  |                     | slow to fast after slot 2, each at a random  |                       |
-|                  |                     | phase and measured. rst_ahb_n alone in the   |                       |
-|                  |                     | middle of slot 1 with a write in the first   |                       |
-|                  |                     | cycle after it; the source stays fast over   |                       |
-|                  |                     | the following gap and slot 2 runs on the     |                       |
-|                  |                     | kept configuration. Links held back during   |                       |
-|                  |                     | the second switch. A switch request in the   |                       |
-|                  |                     | middle of slot 2, on clk_slow with the core  |                       |
-|                  |                     | busy, is refused the same way. Both slots    |                       |
-|                  |                     | compared.                                    |                       |
+| ``switch``       | two_slots, 2 copies | Switch toward a stopped clk_fast, twice:     | R1, R3, N2            |
+|                  |                     | refused, SWITCH_REFUSED set, SWITCH_BUSY low |                       |
+|                  |                     | again, every clk_core_out edge still from    |                       |
+|                  |                     | clk_slow. Slow to fast before slot 1, fast   |                       |
+|                  |                     | to slow in the gap after it, slow to fast    |                       |
+|                  |                     | after slot 2 and fast to slow after slot 3,  |                       |
+|                  |                     | each at a random phase and measured.         |                       |
+|                  |                     | rst_ahb_n alone in the middle of slot 1 with |                       |
+|                  |                     | a write in the first cycle after it; the     |                       |
+|                  |                     | source stays fast over the following gap and |                       |
+|                  |                     | slot 2 runs on the kept configuration. Links |                       |
+|                  |                     | held back during the second switch. A switch |                       |
+|                  |                     | request in the middle of slot 2, on clk_slow |                       |
+|                  |                     | with the core busy, is refused the same way. |                       |
+|                  |                     | All four slots compared. Each request and    |                       |
+|                  |                     | the traffic after each switch print a SWITCH |                       |
+|                  |                     | line for the switching results.              |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
 | ``resets``       | two_slots, 3 copies | Six slots, one disturbance each (below).     | R2, R5, N3, N4, N5    |
 +------------------+---------------------+----------------------------------------------+-----------------------+
@@ -160,6 +162,13 @@ Runs
 | ``singular``     | singular            | Single node, zero noise variance: exact      | M2                    |
 |                  |                     | output and EVENTS.PIVOT_FLOOR set. Link      |                       |
 |                  |                     | clocks run and must carry nothing.           |                       |
++------------------+---------------------+----------------------------------------------+-----------------------+
+| ``rounding``     | tail_rounding       | Tail of a two-node chain, one group. Four    |                       |
+|                  |                     | entries of its inverse depend on the carry   |                       |
+|                  |                     | into bit 8 of the imaginary part of a        |                       |
+|                  |                     | complex product in the solver (see Mutant    |                       |
+|                  |                     | survivors). Every up_tx and eq beat          |                       |
+|                  |                     | compared.                                    |                       |
 +------------------+---------------------+----------------------------------------------+-----------------------+
 | ``ahb``          | singular            | Reset values, read and write with unused     | R2                    |
 |                  |                     | bits, read-only registers, a read in the     |                       |
@@ -284,7 +293,8 @@ models and ``fakeram_256x64.v`` and ``fakeram_256x128.v``,
 +---------------------------+----------------------------------------------------+
 | plusarg                   | use                                                |
 +===========================+====================================================+
-| ``+test=NAME``            | the run, one of the table above                    |
+| ``+test=NAME``            | the run, one of the table above; names separated   |
+|                           | by commas run in turn, each from its own reset     |
 +---------------------------+----------------------------------------------------+
 | ``+seed=N``               | clock phases, gaps and backpressure                |
 +---------------------------+----------------------------------------------------+
@@ -301,9 +311,11 @@ models and ``fakeram_256x64.v`` and ``fakeram_256x128.v``,
 | ``+trace_passthrough``    | print the pass-through of every data beat          |
 +---------------------------+----------------------------------------------------+
 
-The sign-off runs are the nine runs above and ``switch``, ``resets`` and
+The sign-off runs are the ten runs above and ``switch``, ``resets`` and
 ``backpressure`` again with ``+seed=2``, ``+seed=3`` and ``+seed=4``, for
-other clock phases. All twelve take about 8 s in Verilator, after a build of about 2.5 minutes.
+other clock phases. The sign-off command takes at most twelve runs, so
+``singular`` and ``rounding`` share one (``+test=singular,rounding``). All
+twelve take about 9 s in Verilator, after a build of about 2.5 minutes.
 
 We made three checks fail on purpose. A flipped bit in one expected Gram beat
 gave one Gram mismatch on ``dn_tx``. A design stand-in that withdrew
@@ -318,22 +330,7 @@ after a cut packet (``deep``, which then stops on its time limit).
 Not checked at the ports
 ------------------------
 
-- The group exponent that the filter step writes into the weight store
-  (bits 55 to 48 of each weight word) is never read back: the data step takes
-  only bits 47 to 0, and the exponent on ``eq_tuser`` comes from the chain
-  adder's own table. A fault in the exponent register of the MAC array
-  therefore changes no port.
-- The solver shares each Gram macro between the reads of the next group and
-  the inverse writes of the previous one, and a refused read keeps its macro
-  first. A fault in that choice only delays one of the two by a cycle, which
-  changes when an inverse beat leaves but not its value, so the beat-by-beat
-  comparison does not see it. The ``tail_groups`` slot of the
-  ``backpressure`` run exercises the sharing.
-- A carry-save fault in the low bits of the solver's complex products
-  (around bit 8 of 37) is removed by the rounding to 12-bit mantissas in the
-  cases we have. It shows only where a result lies next to a rounding
-  boundary.
-
+- Three mutants of the sign-off check (see Mutant survivors below).
 - The alignment of ``clk_core_out`` with the core's own clock arrival (N1) is
   a property of the clock tree. In zero-delay simulation both edges coincide,
   so it is left to the clock insertion and skew script.
@@ -341,6 +338,62 @@ Not checked at the ports
   simulation; the gate-level runs from random starts cover it.
 - The floorplan, power and timing findings (R6 to R9, M4, M5) are covered by
   the flow and sign-off, as the design review lists.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off mutant check of run 12 caught 26 of the 30 mutants drawn over
+all modules. For each of the four survivors we looked for a port or a check
+that can show it. The ``rounding`` run now catches one of them. The other
+three change nothing that a port, the scan shift or the reset check can see,
+so they stay as survivors. Numbers are those of the draw, which the bench
+change did not move. With ``rounding`` in, the sign-off bench check passed
+all twelve runs (9.3 s of simulation), and the mutant check caught 27 of 30
+(90%) and 20 of 20 in control logic.
+
++----------+--------------------------------+--------------------------------------------------------------+
+| mutant   | change                         | finding                                                      |
++==========+================================+==============================================================+
+| 24       | ``deq_solver_cmul.sv`` line    | Caught by ``rounding``. The lost carry lowers the imaginary  |
+|          | 35: bit 7 of ``s1 & c1`` held  | part of some products by 2^8, which the rounding to 12-bit   |
+|          | at 0 in the imaginary          | mantissas removes in most groups. We ran the solver unit     |
+|          | difference                     | bench on a copy of the RTL with the fault in, over the 256   |
+|          |                                | one-group tails of a two-node chain with seeds 1000 to 1255  |
+|          |                                | (20 dB, QPSK). Three groups changed, in one to four entries  |
+|          |                                | by one LSB. The case ``tail_rounding`` takes seed 1227,      |
+|          |                                | which changes four entries. With the fault in, 3 of its 9    |
+|          |                                | up_tx beats and 121 of its 192 eq beats differ.              |
++----------+--------------------------------+--------------------------------------------------------------+
+| 1        | ``deq_mac_array.sv`` line 671: | No port. The group exponent that the filter step writes into |
+|          | capture condition of           | the weight store (bits 55 to 48 of each weight word) is      |
+|          | ``inverse_exponent`` inverted  | never read back. The data step takes only bits 47 to 0, and  |
+|          |                                | the exponent on ``eq_tuser`` comes from the chain adder's    |
+|          |                                | own table. No register or read-back path reaches the field.  |
++----------+--------------------------------+--------------------------------------------------------------+
+| 6        | ``deq_solver.sv`` line 233:    | No port. Where it acts, it changes only the cycle in which   |
+|          | the output write to macro 4    | an inverse beat leaves, and the interface leaves the timing  |
+|          | yields to a waiting load read  | between streams free. It does not act in the bench: the      |
+|          | of macro 5 instead of macro 4  | ``backpressure`` run with ``+trace`` gave the same beats at  |
+|          |                                | the same times with and without it. The solver unit bench    |
+|          |                                | would flag it through its rule that a refused request is     |
+|          |                                | held unchanged, but none of its four cases brings a waiting  |
+|          |                                | load read of macro 4 or 5 together with an output write to   |
+|          |                                | macro 4 (a probe counted 0 cycles).                          |
++----------+--------------------------------+--------------------------------------------------------------+
+| 3        | ``deq_rst_sync.sv`` line 27:   | No port. In the functional modes nothing changes. In test    |
+|          | ``test_mode`` held at 0 at the | mode the output becomes ``rst_in_n`` OR ``second_stage``     |
+|          | inverter of                    | instead of ``rst_in_n`` alone, and both flops clear          |
+|          | ``u_dn_port.u_link_rst_sync``  | asynchronously while ``rst_in_n`` is low, so                 |
+|          |                                | ``second_stage`` is high only while the pin is. A property   |
+|          |                                | check (SymbiYosys, PDR) of the synchronizer against the      |
+|          |                                | mutant, with clock, pin and ``test_mode`` free and the pin   |
+|          |                                | low at power-up, proved both outputs equal in every          |
+|          |                                | reachable state, so neither the scan shift nor the reset     |
+|          |                                | check can show it. The same check fails at once with the     |
+|          |                                | input held at 1. What it changes is timing analysis: case    |
+|          |                                | analysis of the shift mode no longer blocks the path from    |
+|          |                                | the synchronizer's flops.                                    |
++----------+--------------------------------+--------------------------------------------------------------+
 
 Scan shift and reset checks
 ---------------------------

@@ -36,6 +36,10 @@ class Case:
 # noise subspace and the weights come out small. A lower filter shift keeps them
 # in range, and the singular group, whose null space is held only by the pivot
 # floor, needs a shift of 0.
+#
+# The seed of tail_rounding was picked from 256 one-group tails because four
+# entries of its inverse round the other way when the imaginary part of a
+# complex product in the solver loses the carry into bit 8.
 CASES = [
     Case("workload_middle", 101, nodes=4, position=2, groups=4, symbols=2),
     Case("workload_tail", 102, nodes=4, position=4, groups=4, symbols=2, modulation="16qam", snr_db=25.0),
@@ -46,6 +50,7 @@ CASES = [
     Case("singular", 107, nodes=1, position=1, groups=1, symbols=1, noise_var=0, filter_shift=0),
     Case("two_slots", 108, nodes=3, position=2, groups=2, symbols=1, slots=2, modulation="16qam"),
     Case("tail_groups", 109, nodes=3, position=3, groups=24, symbols=1, snr_db=30.0),
+    Case("tail_rounding", 1227, nodes=2, position=2, groups=1, symbols=1),
 ]
 
 

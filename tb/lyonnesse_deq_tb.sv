@@ -346,6 +346,8 @@ module lyonnesse_deq_tb;
   // FAILURES
   int    errors = 0;
   string test_name;
+  string test_list;
+  int    test_start;
 
   task automatic fail(input string text);
     errors = errors + 1;
@@ -661,6 +663,70 @@ module lyonnesse_deq_tb;
     end
   endtask
 
+  // SWITCH RECORDS
+  // The switch run prints one line a request, and for an accepted switch one more line with the
+  // beats of the traffic after it, at the next accepted request or at the end of the run.
+  bit      switch_records = 0;
+  realtime switch_written;
+  real     switch_fast_phase;
+  real     switch_slow_phase;
+  int      watch_wrong;
+  int      traffic_switch = 0;  // switch whose traffic is counted, 0 for none
+  int      traffic_eq;
+  int      traffic_dn;
+  int      traffic_up;
+  int      traffic_mismatched;
+
+  task automatic request_switch(input bit fast);
+    clock_monitor.window_open();
+    reg_write(REG_CLK_SWITCH, {31'h0, fast});
+    switch_written = ahb.list_done_time[0];
+    switch_fast_phase = clock_monitor.phase_at(1, switch_written, fast_period);
+    switch_slow_phase = clock_monitor.phase_at(0, switch_written, slow_period);
+  endtask
+
+  function automatic int beats_missing(input int received, input int per_slot, input int expected);
+    int due;
+    due = slot_cap(per_slot, expected);
+    return (due > received) ? due - received : 0;
+  endfunction
+
+  task automatic traffic_close();
+    int mismatched;
+    int missing;
+    if (traffic_switch == 0)
+      return;
+    mismatched = eq_sink.mismatches + dn_sink.mismatches + up_sink.mismatches - traffic_mismatched;
+    missing = beats_missing(eq_sink.count - eq_sink.compare_base, eq_per_slot, eq_sink.expect_count)
+            + beats_missing(dn_sink.count - dn_sink.compare_base, dn_tx_per_slot, dn_sink.expect_count)
+            + beats_missing(up_sink.count - up_sink.compare_base, up_tx_per_slot, up_sink.expect_count);
+    $display("SWITCH TRAFFIC %0d eq=%0d dn_tx=%0d up_tx=%0d mismatched=%0d missing=%0d slots=%0d",
+             traffic_switch, eq_sink.count - traffic_eq, dn_sink.count - traffic_dn,
+             up_sink.count - traffic_up, mismatched, missing, slots_open);
+    traffic_switch = 0;
+  endtask
+
+  task automatic traffic_open();
+    traffic_switch = clock_monitor.window_number;
+    traffic_eq = eq_sink.count;
+    traffic_dn = dn_sink.count;
+    traffic_up = up_sink.count;
+    traffic_mismatched = eq_sink.mismatches + dn_sink.mismatches + up_sink.mismatches;
+  endtask
+
+  // Closes the switch window and prints its line; cycles and wrong edges are -1 where they do not apply
+  task automatic switch_record(input string result, input bit fast, input real cycles, input int wrong);
+    logic [31:0] status;
+    logic [31:0] events;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_EVENTS, events);
+    clock_monitor.window_close();
+    $display("SWITCH RECORD %0d %s to=%s request_ns=%0.3f fast_phase=%0.3f slow_phase=%0.3f cycles=%0.3f wrong_edges=%0d out_high_ns=%0.3f out_low_ns=%0.3f status=%02h events=%02h",
+             clock_monitor.window_number, result, fast ? "fast" : "slow", switch_written,
+             switch_fast_phase, switch_slow_phase, cycles, wrong,
+             clock_monitor.window_high, clock_monitor.window_low, status[7:0], events[7:0]);
+  endtask
+
   // Writes CLK_SWITCH and measures, from the hclk edge of the write to the first clk_core_out
   // edge of the new source, in cycles of clk_slow.
   realtime worst_switch_cycles = 0;
@@ -669,8 +735,10 @@ module lyonnesse_deq_tb;
     realtime written;
     realtime seen;
     bit      arrived;
-    reg_write(REG_CLK_SWITCH, {31'h0, fast});
-    written = ahb.list_done_time[0];
+    if (switch_records)
+      traffic_close();
+    request_switch(fast);
+    written = switch_written;
     arrived = 0;
     // The inner fork keeps disable fork away from threads that the run started before.
     fork
@@ -707,6 +775,11 @@ module lyonnesse_deq_tb;
     end
     reg_wait(REG_STATUS, 32'h1 << STATUS_CLK_SOURCE, {31'h0, fast} << STATUS_CLK_SOURCE, 400.0,
              "STATUS.CLK_SOURCE after a switch");
+    if (switch_records) begin
+      switch_record("accepted", fast, arrived ? (seen - written) / slow_period : -1.0, -1);
+      traffic_open();
+    end
+    clock_monitor.window_close();
   endtask
 
   // RUNNING CASES
@@ -910,25 +983,35 @@ module lyonnesse_deq_tb;
       up_sink.trace = 1;
       eq_sink.trace = 1;
     end
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     clock_monitor.shortest_allowed = ((fast_period < slow_period) ? fast_period : slow_period) / 2.0 - 0.002;
 
-    case (test_name)
-      "workload":     run_workload();
-      "slow":         run_slow();
-      "switch":       run_switch();
-      "resets":       run_resets();
-      "head_single":  run_head_single();
-      "deep":         run_deep();
-      "singular":     run_singular();
-      "ahb":          run_ahb();
-      "backpressure": run_backpressure();
-      default: begin
-        fail({"unknown test ", test_name});
-        finish_run();
-      end
-    endcase
+    // Tests listed with commas run in turn, each from its own reset
+    test_start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i < test_list.len() && test_list[i] != ",")
+        continue;
+      test_name = test_list.substr(test_start, i - 1);
+      test_start = i + 1;
+      case (test_name)
+        "workload":     run_workload();
+        "slow":         run_slow();
+        "switch":       run_switch();
+        "resets":       run_resets();
+        "head_single":  run_head_single();
+        "deep":         run_deep();
+        "singular":     run_singular();
+        "rounding":     run_rounding();
+        "ahb":          run_ahb();
+        "backpressure": run_backpressure();
+        default: begin
+          fail({"unknown test ", test_name});
+          finish_run();
+        end
+      endcase
+    end
+    test_name = test_list;
     finish_run();
   end
 
@@ -1118,6 +1201,15 @@ module lyonnesse_deq_tb;
     load_case("singular");
     if (case_config[14] == 0)
       fail("the singular case expects no pivot-floor event");
+    play_case(0, 0, 0, slot_limit);
+  endtask
+
+  // ROUNDING BOUNDARY
+  // One tail group in which four inverse entries depend on a low carry of the
+  // solver's complex products, compared on up_tx and through the filter on eq.
+  task automatic run_rounding();
+    start_up();
+    load_case("tail_rounding");
     play_case(0, 0, 0, slot_limit);
   endtask
 
@@ -1319,6 +1411,7 @@ module lyonnesse_deq_tb;
       if ((fast ? clock_monitor.fast_rise : clock_monitor.slow_rise) != clock_monitor.last_rise)
         wrong = wrong + 1;
     end
+    watch_wrong = wrong;
     if (wrong > 0)
       fail($sformatf("%s: %0d clk_core_out edges not from clk_%s", what, wrong, fast ? "fast" : "slow"));
   endtask
@@ -1327,17 +1420,21 @@ module lyonnesse_deq_tb;
   // again, the source and every clk_core_out edge still from clk_slow.
   task automatic refused_switch(input string what);
     clear_events();
-    reg_write(REG_CLK_SWITCH, 32'h1);
+    request_switch(1);
     reg_wait(REG_EVENTS, 32'h1 << EVENT_SWITCH_REFUSED, 32'h1 << EVENT_SWITCH_REFUSED, 400.0, what);
     expect_read(REG_STATUS, (32'h1 << STATUS_SWITCH_BUSY) | (32'h1 << STATUS_CLK_SOURCE), 32'h0, what);
     check_events(8'h02, 8'h00, what);
     watch_source(0, 20 * hclk_period, what);
+    if (switch_records)
+      switch_record("refused", 1, -1.0, watch_wrong);
+    clock_monitor.window_close();
   endtask
 
   task automatic run_switch();
     logic [31:0] data;
+    switch_records = 1;
     start_up();
-    load_case("two_slots");
+    load_case("two_slots", 2);
     configure_node(0);
     clear_events();
     slots_open = 0;
@@ -1346,10 +1443,11 @@ module lyonnesse_deq_tb;
     // Toward a stopped clock: refused, and the source stays
     fast_running = 0;
     reg_wait(REG_STATUS, 32'h1 << STATUS_FAST_PRESENT, 32'h0, 400.0, "FAST_PRESENT falls when clk_fast stops");
-    reg_write(REG_CLK_SWITCH, 32'h1);
+    request_switch(1);
     watch_source(0, 30 * hclk_period, "switch toward a stopped clk_fast");
     check_events(8'h03, 8'h01, "switch toward a stopped clock");
     expect_read(REG_STATUS, 32'h1 << STATUS_CLK_SOURCE, 32'h0, "source after a refused switch");
+    switch_record("refused", 1, -1.0, watch_wrong);
     refused_switch("second switch toward a stopped clk_fast");
     fast_running = 1;
     reg_wait(REG_STATUS, 32'h1 << STATUS_FAST_PRESENT, 32'h1 << STATUS_FAST_PRESENT, 400.0,
@@ -1393,9 +1491,21 @@ module lyonnesse_deq_tb;
     wait_slots(2, slot_limit);
     wait_idle(2);
 
-    // And back to fast once more
+    // Back to fast for the third slot, and to slow for the fourth
+    clear_events();
     #($urandom_range(4000) / 1000.0);
     switch_clock_to(1, 1);
+    check_events(8'h03, 8'h02, "switch to fast after slot 2");
+    slots_open = 3;
+    wait_slots(3, slot_limit);
+    wait_idle(3);
+    #($urandom_range(4000) / 1000.0);
+    switch_clock_to(0, 1);
+    check_events(8'h03, 8'h02, "switch to slow after slot 3");
+    slots_open = 4;
+    wait_slots(4, slot_limit);
+    wait_idle(4);
+    traffic_close();
     $display("switch: worst %0.2f clk_slow cycles; shortest clk_core_out phase %0.3f ns",
              worst_switch_cycles,
              (clock_monitor.shortest_high < clock_monitor.shortest_low) ? clock_monitor.shortest_high
