@@ -63,3 +63,111 @@ reset-check-fails:
 	grep "^dn_rx_tready: X or Z" $(RESET_DIR)/bad/sim.log
 	sed 's|^tests/reset/tb_reset_check.sv$$|$(RESET_DIR)/missing.sv|' $(RESET_DIR)/bad/files.f > $(RESET_DIR)/missing.f
 	! $(POPPY) --top tb_reset_check -f $(RESET_DIR)/missing.f > $(RESET_DIR)/missing.log 2>&1
+
+# SWITCHING RESULTS
+# The bench's switch run, one run a seed, on the RTL, the synthesized netlist and the routed netlist
+# without delays, and on the routed netlist with SDF delays at SS and FF; judged into
+# doc/switching_results.rst. make synth and the layout flow build the netlists.
+SWITCH_DIR      := build/switching
+SWITCH_SEEDS    ?= 16
+SWITCH_SDF_SEEDS ?= 8
+SWITCH_SYNTH    ?= $(SYNTH_NETLIST)
+SWITCH_FINAL    ?= $(LAYOUT_DIR)/$(TOP)_final.v
+SWITCH_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+SWITCH_THREADS  ?= 3
+SWITCH_SIM      := poppy sim --threads $(SWITCH_THREADS) --build-threads $(SWITCH_THREADS) --timescale 1ns/1ps \
+                   --top switch_harness
+# Timing checks stay off in the timed runs: a synchronizer's setup miss would make an unknown.
+SWITCH_TIMED    := +notimingchecks -sdf_macro fakeram_256x64,fakeram_256x128,fakeregfile_128x64
+
+# $(1): view, $(2): seed count, $(3): simulator options, $(4): 1 where the exit status counts. Every seed
+# runs. The timed runs end with the bench's failures on source timing, so their logs alone are judged.
+define switch_seeds
+	status=0; \
+	for seed in $$(seq 1 $(2)); do \
+	  $(SWITCH_SIM) $(3) --seed $$seed -f $(SWITCH_DIR)/$(1)/files.f +incdir+$(SWITCH_DIR)/$(1) \
+	    +test=switch +seed=$$seed +period_ns=1.0 > $(SWITCH_DIR)/$(1)/seed$$seed.log 2>&1 || status=$(4); \
+	  echo "$(1) seed $$seed: $$(grep -m1 -e '^BENCH' -e 'rror' $(SWITCH_DIR)/$(1)/seed$$seed.log)"; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: switching-rtl switching-synth switching-final switching-sdf switching-final-ss switching-final-ff \
+        switching-results switching-results-fails
+
+switching-rtl:
+	sh tests/switching/prepare.sh rtl $(SWITCH_DIR)/rtl
+	$(call switch_seeds,rtl,$(SWITCH_SEEDS),-nospecify,1)
+
+switching-synth:
+	sh tests/switching/prepare.sh synth $(SWITCH_DIR)/synth $(SWITCH_SYNTH)
+	$(call switch_seeds,synth,$(SWITCH_SEEDS),-nospecify,1)
+
+switching-final:
+	sh tests/switching/prepare.sh final $(SWITCH_DIR)/final $(SWITCH_FINAL)
+	$(call switch_seeds,final,$(SWITCH_SEEDS),-nospecify,1)
+
+# SDF of the routed netlist at each corner, from the parasitics that the sign-off command extracted from
+# the same layout. A warning on a SPEF line (a net or pin that the netlist lacks) fails the target.
+switching-sdf:
+	mkdir -p $(SWITCH_DIR)/sdf
+	for corner in SS FF; do \
+	  SDF_CORNER=$$corner SDF_NETLIST=$(SWITCH_FINAL) SDF_SPEF=$(SWITCH_SPEF_DIR)/$$corner.spef \
+	  SDF_SDC=constraints/$(TOP)_func_fast.sdc SDF_OUT=$(SWITCH_DIR)/sdf/final_$$corner.sdf \
+	    sta -no_splash -threads 1 -exit tests/switching/write_sdf.tcl > $(SWITCH_DIR)/sdf/$$corner.log 2>&1 \
+	    || { tail -5 $(SWITCH_DIR)/sdf/$$corner.log; exit 1; }; \
+	  grep "^SDF written" $(SWITCH_DIR)/sdf/$$corner.log || exit 1; \
+	  ! grep -i "spef line" $(SWITCH_DIR)/sdf/$$corner.log || { echo "parasitics of another layout?"; exit 1; }; \
+	done
+
+switching-final-ss:
+	sh tests/switching/prepare.sh final $(SWITCH_DIR)/final_ss $(SWITCH_FINAL) $(SWITCH_DIR)/sdf/final_SS.sdf MAXIMUM
+	$(call switch_seeds,final_ss,$(SWITCH_SDF_SEEDS),$(SWITCH_TIMED),0)
+
+switching-final-ff:
+	sh tests/switching/prepare.sh final $(SWITCH_DIR)/final_ff $(SWITCH_FINAL) $(SWITCH_DIR)/sdf/final_FF.sdf MINIMUM
+	$(call switch_seeds,final_ff,$(SWITCH_SDF_SEEDS),$(SWITCH_TIMED),0)
+
+# The document is written even where a view fails, with its misses listed, and the target then fails.
+switching-results:
+	mkdir -p $(SWITCH_DIR)
+	{ echo "commit $$(git rev-parse --short HEAD)"; \
+	  echo "changed $$(git status --porcelain -- rtl tb tests/switching | awk '{print $$2}' | tr '\n' ' ' | sed 's/^ *$$/none/')"; \
+	  echo "view rtl 1-$(SWITCH_SEEDS) rtl/"; \
+	  echo "view synth 1-$(SWITCH_SEEDS) $(SWITCH_SYNTH)"; \
+	  echo "view final 1-$(SWITCH_SEEDS) $(SWITCH_FINAL)"; \
+	  echo "view final_ss 1-$(SWITCH_SDF_SEEDS) $(SWITCH_FINAL) $(SWITCH_DIR)/sdf/final_SS.sdf MAXIMUM"; \
+	  echo "view final_ff 1-$(SWITCH_SDF_SEEDS) $(SWITCH_FINAL) $(SWITCH_DIR)/sdf/final_FF.sdf MINIMUM"; \
+	} > $(SWITCH_DIR)/runs.info
+	status=0; \
+	for target in switching-rtl switching-synth switching-final switching-sdf switching-final-ss switching-final-ff; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	python3 scripts/switching_results.py $(SWITCH_DIR) --out doc/switching_results.rst || status=1; \
+	exit $$status
+
+# The judgement must fail on RTL runs edited to show a 480 ps clk_core phase, a lost beat and a line
+# that it cannot read, and on a missing log.
+SWITCH_BAD := $(SWITCH_DIR)/bad
+
+switching-results-fails:
+	$(MAKE) --no-print-directory switching-rtl SWITCH_SEEDS=2
+	rm -rf $(SWITCH_BAD)
+	for case in short lost garbled missing; do \
+	  mkdir -p $(SWITCH_BAD)/$$case/rtl; \
+	  printf 'commit none\nchanged none\nview rtl 1-2 rtl/\n' > $(SWITCH_BAD)/$$case/runs.info; \
+	  cp $(SWITCH_DIR)/rtl/seed1.log $(SWITCH_DIR)/rtl/seed2.log $(SWITCH_BAD)/$$case/rtl/; \
+	done
+	sed -i 's/^\(SWITCH CORE 3 high_ns=\)[0-9.]*/\10.480/' $(SWITCH_BAD)/short/rtl/seed2.log
+	sed -i 's/^\(SWITCH TRAFFIC 4 .*mismatched=\)0/\11/' $(SWITCH_BAD)/lost/rtl/seed1.log
+	sed -i 's/^\(SWITCH RECORD 6 .*cycles=\)[0-9.]*/\1?/' $(SWITCH_BAD)/garbled/rtl/seed1.log
+	rm $(SWITCH_BAD)/missing/rtl/seed2.log
+	for case in short lost garbled missing; do \
+	  ! python3 scripts/switching_results.py $(SWITCH_BAD)/$$case --out $(SWITCH_BAD)/$$case.rst \
+	    > $(SWITCH_BAD)/$$case.txt 2>&1 || exit 1; \
+	  tail -2 $(SWITCH_BAD)/$$case.txt; \
+	done
+	grep "^| 2 .*| 0.480 .*FAIL: clk_core phase" $(SWITCH_BAD)/short.rst
+	grep "^| 1 .*| 4 .*| 1 .*FAIL: beats lost" $(SWITCH_BAD)/lost.rst
+	grep "seed1.log:[0-9]*: line not understood: SWITCH RECORD 6" $(SWITCH_BAD)/garbled.txt
+	grep "seed2.log: log missing" $(SWITCH_BAD)/missing.txt
