@@ -114,9 +114,28 @@ The Gram row is put at the highest multiple of 2.16 um that leaves at least
 the 8.64 um north band, which rounds the band up to 9.30 um. The alignment
 buffer (84 um) is centred in the middle band on the 2.16 um grid, which
 leaves 20.64 um below it and 21.84 um above it for wires along the rows. The
-register-file pair hangs 12.0 um below the Gram row (10 um asked, rounded
-down to the grid), with the register file's top 1.92 um below the Gram
-macro's.
+register-file pair hangs 16.32 um below the Gram row (16 um asked, rounded
+to the grid), with the register file's top 1.92 um below the Gram macro's.
+
+That gap is the only way out west for the wires of the Gram pair above it,
+because the pair's channel continues into the solver pair's channel below.
+The gap therefore holds no cells: a soft blockage covers it over both pairs'
+width and reaches 8.64 um further west, where the wires turn into it. With
+logic in it, the Gram bank's write-data selects, the chain adder and the
+solver's load unit, which serve all nine Gram macros, gathered there, and
+global routing overflowed its reserve by 537 to 596 tracks in runs 13 to 15
+(the run record on runs 14 to 17 has the steps). Kept for wires, the gap
+leaves 103 tracks over the reserve at the first global route (run 17),
+mostly on M6 over the ninth Gram macro. The congestion map shows the
+overflow over the cell density (``make layout-congestion-map``):
+
+.. image:: images/lyonnesse_deq_congestion.png
+   :width: 360
+   :alt: global-route overflow, in red, over the cell density, with the
+         macros in blue; run 17
+
+The image above is run 17's; run 13's, before the change, is
+``images/lyonnesse_deq_congestion_run13.png``.
 
 Outline
 -------
@@ -523,7 +542,10 @@ Routing
 -------
 
 Signals route on M2 to M7, and the tree's nets above the leaves on M4 to
-M7. Global routing keeps 25% of every layer's capacity back. Setup and hold
+M7. Global routing keeps 25% of every layer's capacity back, and the
+routability-driven placement of stage 6 is given the same adjustment, so
+that it makes room for wires against the capacity that routing will use.
+Setup and hold
 are judged and repaired on the global routes before the detailed route is
 paid for. The detailed route is limited to 90 minutes of wall time. The
 kit's technology LEF states no antenna rules, so the antenna check finds
