@@ -1,5 +1,5 @@
-Runs 14 to 17: global-route overflow under the Gram row
-======================================================
+Runs 14 to 18: global-route overflow under the Gram row
+=======================================================
 
 Global routing keeps 25% of every layer's capacity back for the detailed
 router and for later ECOs. Runs 10 to 13 ended global routing 478 to 580
@@ -36,6 +36,9 @@ solver pair's channel continues below it.
 +-----+-----------------------------------------------+-----------+--------+----------------------+
 | 17  | and the gap's west mouth kept clear           | 103       | 78/19  | x 99 y 129           |
 +-----+-----------------------------------------------+-----------+--------+----------------------+
+| 18  | and a strip along the ninth Gram macro's west | 124       |        | x 95 y 132           |
+|     | edge kept clear (not kept)                    |           |        |                      |
++-----+-----------------------------------------------+-----------+--------+----------------------+
 
 The tracks column is the first global route, before the repair on global
 routes; after it run 17 ends 93 tracks over. Widening the gap alone
@@ -45,7 +48,8 @@ adjustment as global routing (run 15, kept) lowered the overflow by 5%: its
 routes had been judged against the full capacity, where the hot spot was
 only 7% over. Keeping the gap free of cells (run 16) let its M2, M4 and M6
 tracks carry the upper pair's wires, and keeping the gap's west mouth clear
-(run 17) the turn into it.
+(run 17) the turn into it. A strip kept clear along the ninth Gram macro's
+west edge (run 18) did not help (124 tracks), and was dropped.
 
 Run 17's remainder lies along the ninth Gram macro's west edge and over the
 macro, 78 of 103 tracks on M6. Over a macro only M6 runs horizontally (the

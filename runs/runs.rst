@@ -53,6 +53,27 @@ placer; utilization is that area over the core.
 |     | scan-out buffers by  | func_slow   | +475   | 0     | +12.6  |          |     |                |                          |
 |     | their pins           | shift       | +3,445 | 0     | +12.6  |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 14  | global route         | func_fast   | +35.8  | 0     | +15.0  | 596      |     |                | congestion: a wider gap  |
+|     | (stopped), gap 16    |             |        |       |        |          |     |                | alone does not help      |
+|     | um, port buffers at  |             |        |       |        |          |     |                |                          |
+|     | their pins           |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 15  | final (routed), gap  | func_fast   | +34.0  | 0     | +11.8  | 537      | 0   | 30,087, 55.7%  | placer aims at routing's |
+|     | 10 um, placer given  | func_slow   | +502   | 0     | +11.8  |          |     |                | reserve (kept); port     |
+|     | routing's reserve    | shift       | +3,514 | 0     | +11.8  |          |     |                | buffers within 3.9 um    |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 16  | final (routed), gap  | func_fast   | +32.9  | 0     | +11.1  | 156      | 0   | 30,017, 55.5%  | congestion: the gap kept |
+|     | 16 um kept for wires | func_slow   | +525   | 0     | +11.1  |          |     |                | for wires                |
+|     |                      | shift       | +3,279 | 0     | +11.1  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 17  | final (routed), and  | func_fast   | +29.7  | 0     | +10.5  | 103      | 0   | 29,982, 55.5%  | final layout settings;   |
+|     | its west mouth clear | func_slow   | +404   | 0     | +10.5  |          |     |                | sign-off slack and       |
+|     |                      | shift       | +3,389 | 0     | +10.5  |          |     |                | electrical pass          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 18  | global route, and a  | func_fast   | +23.2  | 0     | +15.0  | 124      |     |                | not kept                 |
+|     | strip along the      |             |        |       |        |          |     |                |                          |
+|     | ninth Gram macro     |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
