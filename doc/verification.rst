@@ -339,6 +339,22 @@ Not checked at the ports
 - The floorplan, power and timing findings (R6 to R9, M4, M5) are covered by
   the flow and sign-off, as the design review lists.
 
+Seen and not traced
+-------------------
+
+- In the four-state simulator, ``+test=workload`` on the RTL reports unknown
+  bits in ``up_tx`` and ``eq`` beats from about 5 us on. The bench passes
+  there in two-state simulation, which is how the sign-off command runs it.
+  The same run on the bench before the switch records shows the same
+  failure, so it is older than them. Its cause is not traced.
+- On the RTL from random flop values (``+verilator+rand+reset+2``), an
+  assertion of the clock mux fires at 1 ns, before any reset has acted, in
+  ``singular`` as well as in ``rounding``. The gate-level runs from random
+  and all-ones starts pass.
+- With the routed netlist's SDF delays, clk_core's shortest phase is under
+  500 ps also away from a switch, because the clock path distorts the 50%
+  duty cycle of its source. The switching results list it as a miss.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
