@@ -46,12 +46,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports eq_tready]
 set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $eq_outputs
 set_output_delay {*}$core_outside -min 0 $eq_outputs
 
-# SCAN PORTS
-set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-
 # HEAD-SIDE CHAIN PORT
 set up_outside [at_mean_arrival clk_up]
 set up_inputs [get_ports up_* -filter "direction == input"]
@@ -78,6 +72,23 @@ set_input_delay {*}$ahb_outside -max 2000 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 2200 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
+
+# SCAN PORTS
+# Each chain keeps to one clock, and its ports are timed against it. The
+# layout stitches the chains in this order and stops if they differ.
+set scan_chain_clocks [concat [lrepeat 13 clk_core] clk_up clk_dn hclk]
+set scan_outside [dict create clk_core $core_outside clk_up $up_outside clk_dn $dn_outside hclk $ahb_outside]
+set scan_period [dict create clk_core $core_period clk_up $link_period clk_dn $link_period hclk $fabric_period]
+set scan_index 0
+foreach scan_clock $scan_chain_clocks {
+  set outside [dict get $scan_outside $scan_clock]
+  set budget [expr {0.40 * [dict get $scan_period $scan_clock]}]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$scan_index\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$scan_index\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$scan_index\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$scan_index\]"]
+  incr scan_index
+}
 
 # RESETS
 # The core and link resets assert asynchronously and are released through synchronizers (in shift, they bypass them).

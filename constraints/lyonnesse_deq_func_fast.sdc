@@ -9,6 +9,10 @@ set_clock_uncertainty -setup 61.1 [get_clocks clk_slow]
 set_clock_uncertainty -setup 76.8 [get_clocks {clk_up clk_dn}]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 
+# LINK AND FABRIC PERIODS
+set link_period 2560
+set fabric_period 4000
+
 # CORE CLOCK
 set core_source clk_fast
 set core_other clk_slow

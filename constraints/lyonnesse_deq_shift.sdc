@@ -7,6 +7,10 @@ create_clock -name clk_dn -period 10000 [get_ports clk_dn]
 create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 300 [get_clocks {clk_fast clk_slow clk_up clk_dn hclk}]
 
+# LINK AND FABRIC PERIODS
+set link_period 10000
+set fabric_period 10000
+
 # CORE CLOCK
 set core_source clk_slow
 set core_other clk_fast

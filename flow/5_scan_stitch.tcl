@@ -71,7 +71,11 @@ for {set given [dict size $chain_count]} {$given < $scan_chains} {incr given} {
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {round($scan_strip * $dbu)}]
 set chains {}
-dict for {clock flops} $domains {
+foreach clock $scan_clocks {
+  if {![dict exists $domains $clock]} {
+    continue
+  }
+  set flops [dict get $domains $clock]
   set keyed {}
   foreach inst $flops {
     set box [$inst getBBox]
@@ -139,6 +143,13 @@ proc remove_dead {net} {
   foreach input $inputs {
     remove_dead $input
   }
+}
+
+# The constraints time each chain's ports against the chain's clock, so the
+# chains must come out in the order that they list.
+set stitched [lmap chain $chains {lindex $chain 0}]
+if {$stitched ne $scan_chain_clocks} {
+  error "chain clocks {$stitched} differ from the constraints' {$scan_chain_clocks}"
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
