@@ -171,3 +171,41 @@ switching-results-fails:
 	grep "^| 1 .*| 4 .*| 1 .*FAIL: beats lost" $(SWITCH_BAD)/lost.rst
 	grep "seed1.log:[0-9]*: line not understood: SWITCH RECORD 6" $(SWITCH_BAD)/garbled.txt
 	grep "seed2.log: log missing" $(SWITCH_BAD)/missing.txt
+
+# SCAN ENABLE
+# The modes hold scan_en by case analysis, so none of them times it. laypnr
+# measures its tree on a routed database without clocks, at SS and FF, for
+# the tester's wait after a change.
+SCAN_ENABLE_DB      ?= $(LAYOUT_DIR)/final.odb
+SCAN_ENABLE_REPORT  ?= $(LAYOUT_DIR)/reports/scan_enable.rpt
+SCAN_ENABLE_BAD     ?= $(dir $(SCAN_ENABLE_REPORT))scan_enable_bad
+SCAN_ENABLE_THREADS ?= 2
+SCAN_ENABLE_RUN      = $(LAYOUT_ENV) SCAN_ENABLE_THREADS=$(SCAN_ENABLE_THREADS) laypnr -exit scripts/scan_enable_report.tcl
+
+.PHONY: scan-enable-report scan-enable-report-fails
+
+scan-enable-report:
+	mkdir -p $(dir $(SCAN_ENABLE_REPORT))
+	rm -f $(SCAN_ENABLE_REPORT)
+	SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_REPORT) $(SCAN_ENABLE_RUN) \
+	  > $(SCAN_ENABLE_REPORT:.rpt=.log) 2>&1; \
+	  status=$$?; test -f $(SCAN_ENABLE_REPORT) || { tail -20 $(SCAN_ENABLE_REPORT:.rpt=.log); exit 1; }; \
+	  cat $(SCAN_ENABLE_REPORT); exit $$status
+
+# The report must fail on a database that does not exist, on a port name that
+# the layout lacks, on a port without loads and on a port whose loads are no
+# scan pins (test_mode), which leaves its sections empty.
+scan-enable-report-fails:
+	mkdir -p $(SCAN_ENABLE_BAD)
+	! SCAN_ENABLE_DB=$(SCAN_ENABLE_BAD)/missing.odb SCAN_ENABLE_REPORT=$(SCAN_ENABLE_BAD)/missing.rpt \
+	  $(SCAN_ENABLE_RUN) > $(SCAN_ENABLE_BAD)/missing.log 2>&1
+	grep "^FAIL cannot read" $(SCAN_ENABLE_BAD)/missing.rpt
+	! SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_PORT=scan_enable SCAN_ENABLE_REPORT=$(SCAN_ENABLE_BAD)/renamed.rpt \
+	  $(SCAN_ENABLE_RUN) > $(SCAN_ENABLE_BAD)/renamed.log 2>&1
+	grep "^FAIL no input port scan_enable" $(SCAN_ENABLE_BAD)/renamed.rpt
+	! SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_PORT='ahb_hprot[0]' SCAN_ENABLE_REPORT=$(SCAN_ENABLE_BAD)/unloaded.rpt \
+	  $(SCAN_ENABLE_RUN) > $(SCAN_ENABLE_BAD)/unloaded.log 2>&1
+	grep "^FAIL .* drives no load" $(SCAN_ENABLE_BAD)/unloaded.rpt
+	! SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_PORT=test_mode SCAN_ENABLE_REPORT=$(SCAN_ENABLE_BAD)/test_mode.rpt \
+	  $(SCAN_ENABLE_RUN) > $(SCAN_ENABLE_BAD)/test_mode.log 2>&1
+	grep "^FAIL .*: no scan flop SE among the loads" $(SCAN_ENABLE_BAD)/test_mode.rpt
