@@ -124,17 +124,18 @@ width and reaches 8.64 um further west, where the wires turn into it. With
 logic in it, the Gram bank's write-data selects, the chain adder and the
 solver's load unit, which serve all nine Gram macros, gathered there, and
 global routing overflowed its reserve by 537 to 596 tracks in runs 13 to 15
-(the run record on runs 14 to 17 has the steps). Kept for wires, the gap
-leaves 103 tracks over the reserve at the first global route (run 17),
+(the record of runs 14 to 18 has the steps). Kept for wires, the gap
+leaves 103 tracks over the reserve at the first global route in run 17, and
+70 in the final layout (run 19, 66 after the repair on global routes),
 mostly on M6 over the ninth Gram macro. The congestion map shows the
 overflow over the cell density (``make layout-congestion-map``):
 
 .. image:: images/lyonnesse_deq_congestion.png
    :width: 360
    :alt: global-route overflow, in red, over the cell density, with the
-         macros in blue; run 17
+         macros in blue; run 19
 
-The image above is run 17's; run 13's, before the change, is
+The image above is run 19's; run 13's, before the change, is
 ``images/lyonnesse_deq_congestion_run13.png``.
 
 Outline

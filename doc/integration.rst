@@ -49,8 +49,12 @@ Budgets in ps, with the core period of each mode (1,000, 2,034.5 and
 | AHB-Lite outputs  | ``ahb_hreadyout``,             | hclk      | 2,200 ps   | 2,200     | 2,200     | 2,200  |
 |                   | ``ahb_hresp``, ``ahb_hrdata``  |           |            |           |           |        |
 +-------------------+--------------------------------+-----------+------------+-----------+-----------+--------+
-| scan              | ``scan_in`` in, ``scan_out``   | clk_core  | 40%        | 400       | 813.8     | 4,000  |
-|                   | out                            |           |            |           |           |        |
+| scan, chains 0 to | ``scan_in``, ``scan_out`` 0 to | clk_core  | 40%        | 400       | 813.8     | 4,000  |
+| 12                | 12                             |           |            |           |           |        |
++-------------------+--------------------------------+-----------+------------+-----------+-----------+--------+
+| scan, chains 13,  | ``scan_in``, ``scan_out`` 13,  | clk_up,   | 40% of the | 1,024,    | 1,024,    | 4,000  |
+| 14, 15            | 14, 15                         | clk_dn,   | chain's    | 1,024,    | 1,024,    |        |
+|                   |                                | hclk      | clock      | 1,600     | 1,600     |        |
 +-------------------+--------------------------------+-----------+------------+-----------+-----------+--------+
 
 The other inputs have no budget:
@@ -113,17 +117,18 @@ through the mux for clk_core, and skew, in ps):
 +-------------------+--------------------+--------------------+--------------------+
 | clock             | target             | SS                 | FF                 |
 +===================+====================+====================+====================+
-| clk_core          | 400, 80            | 325.1, 42.5        | 217.2, 37.9        |
+| clk_core          | 400, 80            | 297.3, 33.0        | 199.0, 34.0        |
 +-------------------+--------------------+--------------------+--------------------+
-| clk_up            | 350, 80            | 174.9, 10.0        | 114.8, 7.6         |
+| clk_up            | 350, 80            | 200.1, 7.8         | 129.5, 6.2         |
 +-------------------+--------------------+--------------------+--------------------+
-| clk_dn            | 350, 80            | 156.9, 11.4        | 105.4, 7.8         |
+| clk_dn            | 350, 80            | 123.0, 5.9         | 80.6, 4.7          |
 +-------------------+--------------------+--------------------+--------------------+
-| hclk              | 350, 80            | 133.8, 4.4         | 86.8, 3.8          |
+| hclk              | 350, 80            | 116.7, 4.7         | 75.5, 4.9          |
 +-------------------+--------------------+--------------------+--------------------+
 
-The figures are those of func_fast, and the other modes differ by 0.1 ps
-at most. The clk_core figures include the 20 macro clock pins, whose loads
+The figures are those of func_fast. Through the mux's slow side
+(func_slow and shift) clk_core arrives 2.5 ps later; the other clocks do
+not differ. The clk_core figures include the 20 macro clock pins, whose loads
 come from the typical-only views.
 
 Forwarded clock
@@ -133,9 +138,9 @@ Forwarded clock
 of its own that is fed from a net of the clk_core tree. The net is chosen
 so that the port's edge lies close to the mean arrival at the core's
 registers, which is where the ``fe_`` and ``eq_`` budgets count from. The
-specification allows 80 ps between the two. Run 13 puts the port's edge
-7.1 ps after the mean arrival of clk_core at its flops at SS (308.9 ps
-against 301.8 ps from the clk_fast pin) and 10.6 ps after it at FF, in
+specification allows 80 ps between the two. Run 19 puts the port's edge
+5.5 ps before the mean arrival of clk_core at its flops at SS (270.0 ps
+against 275.6 ps from the clk_fast pin) and 5.0 ps before it at FF, in
 every mode. The top can therefore take the edge at ``clk_core_out`` as the
 reference of the ``fe_`` and ``eq_`` budgets. The port's load is 5 fF in
 the constraints, so the top should buffer it next to the pin.
@@ -208,14 +213,16 @@ low.
 To enter shift, the tester raises ``test_mode`` and ``scan_en``, runs every
 clock port at 10 ns, asserts the resets for 8 cycles and releases them, so
 that the mux opens its slow gate. This is the sequence of the scan shift
-check, which shifted 96 bits through all 16 chains of run 13's routed
+check, which shifted 96 bits through all 16 chains of run 19's routed
 netlist as expected.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and keeps to one clock.
 Every SDFH flop inverts, so a chain's output is inverted when its number
 of flops and inverters is odd. The verification plan gives the parity of
 each chain. The flow writes the order to ``scan_chains.txt`` in the layout
-folder. In run 13:
+folder. The chains are stitched clock by clock in a fixed order, which the
+constraints list so that each chain's ports are timed against its clock,
+and the flow stops if the two differ. In run 19:
 
 +--------+----------+-----------------+
 | chains | clock    | flops a chain   |
@@ -224,11 +231,11 @@ folder. In run 13:
 +--------+----------+-----------------+
 | 10-12  | clk_core | 1,229           |
 +--------+----------+-----------------+
-| 13     | clk_dn   | 1,261           |
+| 13     | clk_up   | 1,261           |
 +--------+----------+-----------------+
-| 14     | hclk     | 85              |
+| 14     | clk_dn   | 1,261           |
 +--------+----------+-----------------+
-| 15     | clk_up   | 1,261           |
+| 15     | hclk     | 85              |
 +--------+----------+-----------------+
 
 A load takes 1,261 shift cycles, 12.6 us at 10 ns. The flops with an
@@ -258,45 +265,49 @@ on a port name that the layout lacks (``scan_enable``), on a port without
 loads (``ahb_hprot[0]``) and on ``test_mode``, whose loads are no scan
 pins.
 
-The repair built a tree of 1,112 buffers and inverters, with up to 20 of
-them between the port and a load. Run 13, measured with ``make
-scan-enable-report LAYOUT_DIR=build/layout13`` (times in ps):
+The repair built a tree of 1,227 buffers and inverters, with up to 21 of
+them between the port and a load. Run 19, measured by ``make signoff``
+(times in ps):
 
 +--------+-----------------------+--------+----------+---------+------------+
 | corner | loads                 | count  | earliest | latest  | worst slew |
 +========+=======================+========+==========+=========+============+
-| SS     | scan flop SE          | 18,594 | 153.0    | 1,679.7 | 175.6      |
+| SS     | scan flop SE          | 18,594 | 44.3     | 1,828.4 | 599.2      |
 +--------+-----------------------+--------+----------+---------+------------+
-| SS     | clock gate SE         | 20     | 295.3    | 1,256.6 | 134.4      |
+| SS     | clock gate SE         | 20     | 214.8    | 1,812.4 | 145.4      |
 +--------+-----------------------+--------+----------+---------+------------+
-| SS     | scan-out gate input   | 16     | 257.9    | 1,676.7 | 160.2      |
+| SS     | scan-out gate input   | 16     | 299.8    | 1,778.7 | 223.3      |
 +--------+-----------------------+--------+----------+---------+------------+
-| SS     | ``scan_out`` port     | 16     | 370.9    | 2,026.4 | 58.9       |
+| SS     | ``scan_out`` port     | 16     | 425.9    | 1,986.9 | 47.2       |
 +--------+-----------------------+--------+----------+---------+------------+
-| FF     | scan flop SE          | 18,594 | 76.9     | 848.6   | 85.1       |
+| FF     | scan flop SE          | 18,594 | 22.0     | 906.1   | 273.9      |
 +--------+-----------------------+--------+----------+---------+------------+
-| FF     | clock gate SE         | 20     | 154.7    | 627.3   | 77.9       |
+| FF     | clock gate SE         | 20     | 112.8    | 886.8   | 82.7       |
 +--------+-----------------------+--------+----------+---------+------------+
-| FF     | scan-out gate input   | 16     | 135.3    | 845.2   | 81.4       |
+| FF     | scan-out gate input   | 16     | 154.0    | 867.6   | 115.2      |
 +--------+-----------------------+--------+----------+---------+------------+
-| FF     | ``scan_out`` port     | 16     | 190.5    | 1,011.3 | 24.8       |
+| FF     | ``scan_out`` port     | 16     | 214.8    | 969.1   | 20.1       |
 +--------+-----------------------+--------+----------+---------+------------+
 
-The worst load at both corners is an SE pin in the transmit FIFO of the
-head-side chain port (``u_up_port.u_tx_fifo``). The tree holds no
-macro, so these figures do not rest on the typical-only views.
+The latest load is an SE pin of the AHB registers' held configuration
+(``u_regs.cfg_hold``) at SS and of the MAC array at FF. The tree holds no
+macro, so these figures do not rest on the typical-only views. Its worst
+slew, 599 ps at SS, is above the 320 ps that the constraints allow on
+timed nets: scan_en is constant in every mode, so no check of the flow or
+of sign-off sees it, and we list it as open.
 
 A change of ``scan_en`` must therefore reach every load at least the SE
 setup time before the next rising edge arrives there, which takes up to
-1.68 ns at SS. Nor may it come so soon after an edge that it overtakes
+1.83 ns at SS. Nor may it come so soon after an edge that it overtakes
 that edge on its way to a flop: the nearest load sees the change after
-153 ps at SS and 77 ps at FF, while clk_core reaches its flops up to
-325 ps (SS) and 217 ps (FF) after its pin. A change in the middle of the
+44 ps at SS and 22 ps at FF, while clk_core reaches its flops up to
+300 ps (SS) and 200 ps (FF) after its pin. A change in the middle of the
 10 ns shift period meets both, with more than 3 ns to spare before the
 next edge less the SE setup time. The ``scan_out`` ports show the
-chains' last flops within 2.03 ns of a rising ``scan_en``. ``test_mode``,
-the other constant, reaches its 27 loads within 573.5 ps at SS (the
-``test_mode`` case of ``make scan-enable-report-fails`` on run 13).
+chains' last flops within 1.99 ns of a rising ``scan_en``. ``test_mode``,
+the other constant, reached its 27 loads within 573.5 ps at SS on run 13
+(the ``test_mode`` case of ``make scan-enable-report-fails``), which was
+not measured again.
 
 Clock switching
 ---------------

@@ -69,3 +69,9 @@ receive FIFO. The three modes gave the same figures to 0.3 ps. Sign-off's
 own slack check on the run 13 layout gave +12.5 ps at FF with the driver.
 Read into a view session, the sign-off command's FF parasitics gave +10.4 ps
 without the driver.
+
+The views of the final layout (run 19, written by ``make signoff``) report,
+without the driver, a worst hold of +5.6 ps at FF (``fe_tdata[20]``, the
+worst input) and +33.9 ps at SS in every mode, and +54.7 ps at the outputs
+at FF. With the driver, stage 11 reads +10.3 ps at FF.
+
