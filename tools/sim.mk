@@ -132,7 +132,8 @@ switching-final-ff:
 switching-results:
 	mkdir -p $(SWITCH_DIR)
 	{ echo "commit $$(git rev-parse --short HEAD)"; \
-	  echo "changed $$(git status --porcelain -- rtl tb tests/switching | awk '{print $$2}' | tr '\n' ' ' | sed 's/^ *$$/none/')"; \
+	  changed=$$(git status --porcelain -- rtl tb tests/switching | awk '{print $$2}' | tr '\n' ' '); \
+	  echo "changed $${changed:-none}"; \
 	  echo "view rtl 1-$(SWITCH_SEEDS) rtl/"; \
 	  echo "view synth 1-$(SWITCH_SEEDS) $(SWITCH_SYNTH)"; \
 	  echo "view final 1-$(SWITCH_SEEDS) $(SWITCH_FINAL)"; \
