@@ -22,6 +22,16 @@ detailed_route -output_drc [file join $reports detail_route_drc.rpt] -droute_tim
 repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args [list -droute_time_limit $route_time_limit]
+
+# The scan_en tree's slew on extracted wires, in one more round with the
+# case analysis lifted. Hold is left alone and setup is aimed far below any
+# slack, so the round only mends limits: the modes' paths do not change.
+with_scan_enable_free {
+  repair_routed_timing -rounds 1 -skip_hold -skip_layers -setup_margin $scan_enable_setup_floor \
+    -design_args [list -slew_margin $scan_enable_slew_margin] \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -droute_time_limit $route_time_limit]
+}
 report_scenes [file join $reports routed_timing.rpt]
 
 # ANTENNAS

@@ -22,6 +22,9 @@ report_scenes [file join $reports global_route_timing_before.rpt]
 # mended here, before the detailed route is paid for.
 global_route -start_incremental
 repair_design
+with_scan_enable_free {
+  repair_design -slew_margin $scan_enable_slew_margin
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -77,6 +77,8 @@ set clock_out_trials 8                  ;# tree nets tried for the clk_core_out 
 set setup_margin 10                     ;# ps
 set hold_margin 15                      ;# ps, of which routing takes about 10
 set routed_hold_margin 10               ;# ps, on extracted wires
+set scan_enable_slew_margin 20         ;# percent under the Liberty slew limit, scan_en tree
+set scan_enable_setup_floor -1000      ;# ps, setup aim of the scan_en round: no setup repair
 
 # ROUTING
 set signal_layers M2-M7

@@ -50,6 +50,43 @@ proc read_modes {} {
   set_mode [lindex $::modes 0]
 }
 
+# SCAN ENABLE TREE
+# scan_en is a constant by case analysis in every mode, so the timer gives
+# its buffer tree no slew, and repair leaves the tree as the fanout and load
+# repair built it. The slew at the scan flops still counts: 599 ps at SS in
+# run 19, against the Liberty's 320 ps, behind small inverters whose nets
+# read 154 ps at global route. The case analysis is lifted in every mode for
+# the commands given, and then set again to the value that each mode's
+# constraints give.
+proc scan_enable_case {mode} {
+  set file [file join constraints ${::design}_${mode}.sdc]
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nset_case_analysis ([01]) \[get_ports scan_en\]} $text -> value]} {
+    error "$file sets no case analysis on scan_en"
+  }
+  return $value
+}
+
+proc with_scan_enable_free {script} {
+  set values {}
+  foreach mode $::modes {
+    lappend values $mode [scan_enable_case $mode]
+  }
+  foreach mode $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set status [catch {uplevel 1 $script} result options]
+  foreach {mode value} $values {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+  set_mode [lindex $::modes 0]
+  return -options $options $result
+}
+
 proc scene_names {} {
   return [lmap scene [get_scenes] {get_name $scene}]
 }
