@@ -126,16 +126,17 @@ solver's load unit, which serve all nine Gram macros, gathered there, and
 global routing overflowed its reserve by 537 to 596 tracks in runs 13 to 15
 (the record of runs 14 to 18 has the steps). Kept for wires, the gap
 leaves 103 tracks over the reserve at the first global route in run 17, and
-70 in the final layout (run 19, 66 after the repair on global routes),
-mostly on M6 over the ninth Gram macro. The congestion map shows the
+70 in the final layout (run 23, 67 after the repair on global routes),
+mostly on M6 over the ninth Gram macro. Turning the solver pair (runs 20
+and 21) moved the overflow without removing it. The congestion map shows the
 overflow over the cell density (``make layout-congestion-map``):
 
 .. image:: images/lyonnesse_deq_congestion.png
    :width: 360
    :alt: global-route overflow, in red, over the cell density, with the
-         macros in blue; run 19
+         macros in blue; run 23
 
-The image above is run 19's; run 13's, before the change, is
+The image above is run 23's; run 13's, before the change, is
 ``images/lyonnesse_deq_congestion_run13.png``.
 
 Outline

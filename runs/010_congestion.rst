@@ -64,3 +64,59 @@ local.
 Timing and area stayed: run 16 routed to +32.9 ps of setup at SS and
 +11.1 ps of hold at FF, 55.5% utilization and no router violations; run 15
 +34.0 ps and +11.8 ps.
+
+Runs 20 and 21: the solver pair turned
+--------------------------------------
+
+Two more floorplans of the solver pair, each taken to global routing and
+not further, from the flow of run 19 (global routing 70 tracks over the
+reserve at the first route and 66 after the repair on global routes, and
++21.3 ps of setup at SS and +15.0 ps of hold at FF there). The same flow at
+three threads instead of eight gave a congestion report identical to run
+19's, so the thread count does not move these figures.
+
+The map of run 19 places the remainder: of its 66 tracks, all horizontal,
+17 lie over the ninth Gram macro, 3 at its west edge, 18 in the gap under
+the Gram row, 22 in the logic west of the pair and 6 elsewhere. The macro's
+logic (203 cells) lies west of it, 158 cells between x 100 and 120 um, so
+each of its 139 wires crosses the macro's 16.7 um to reach its pins on the
+east edge. The register file's logic, the solver, lies further west still.
+Of the 56 nets in the overflowing edges over the macro, 51 cross it from
+west to east: 29 to the pair's pins, and 27 between the chain adder's and
+the Gram bank's logic on its two sides.
+
++-----+-----------------------------------------------+-------------+--------------+--------------------------+
+| run | solver pair                                   | tracks, GR  | tracks after | floorplan check          |
+|     |                                               |             | GR repair    |                          |
++=====+===============================================+=============+==============+==========================+
+| 19  | Gram macro west, pins east; register file     | 70          | 66           | pass                     |
+|     | east, pins west (released)                    |             |              |                          |
++-----+-----------------------------------------------+-------------+--------------+--------------------------+
+| 20  | register file west, Gram macro east, so that  | 72          | 62           | pass                     |
+|     | the Gram macro's pins face the channel from   |             |              |                          |
+|     | the east (not kept)                           |             |              |                          |
++-----+-----------------------------------------------+-------------+--------------+--------------------------+
+| 21  | back to back, each macro's pins facing out of | 142         | 112          | fails "macro pins face a |
+|     | the pair, half a channel on each outer edge   |             |              | channel" for these two   |
+|     | (not kept)                                    |             |              | macros                   |
++-----+-----------------------------------------------+-------------+--------------+--------------------------+
+
+Run 20 shortened the crossing: wires now cross the register file's 8.4 um
+instead of the Gram macro's 16.7 um, and the overflow over the pair fell
+from 20 to 14 tracks and in the gap from 18 to 7. But the register file's
+own 209 wires still leave westward, and the cluster of Gram bank logic west
+of the pair grew from 22 to 32 tracks; 323 of the 372 nets there cross
+nothing, so that part is cell density. Its setup at global route rose to
++64.4 ps after repair, on a MAC array path that has nothing to do with the
+pair, so we read that as placement variation. Run 21 put a solid block of
+25 um across the traffic: 49 of the 67 nets in the cells over the pair cross
+all of it, and new overflow appeared at the alignment buffer's south-west
+corner.
+
+Whichever way the pair is turned, a few hundred horizontal wires between
+the logic on its two sides must cross one of its macros on M6 or use the
+gap. What would address that is a pair, or its channel, at the west edge
+of the logic that talks to it, which moves the solver pair out of the
+place that the floorplan gives it (north-east of the centre, by the data
+flow to the Gram row). That was not tried. The overflow stays open at run
+19's figures, with the reserve unchanged.

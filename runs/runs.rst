@@ -74,15 +74,37 @@ placer; utilization is that area over the core.
 |     | strip along the      |             |        |       |        |          |     |                |                          |
 |     | ninth Gram macro     |             |        |       |        |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 19  | final (routed), run  | func_fast   | +28.7  | 0     | +10.3  | 70       | 0   | 30,045, 55.6%  | release sign-off runs:   |
+|     | 17's settings, scan  | func_slow   | +571.5 | 0     | +10.3  |          |     |                | sign-off fails           |
+|     | ports timed per chain| shift       | +3,411 | 0     | +10.3  |          |     |                | electrical on scan_en's  |
+|     | clock                |             |        |       |        |          |     |                | tree slew                |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 20  | global route, solver | func_fast   | +64.4  | 0     | +15.0  | 72       |     |                | congestion: not kept     |
+|     | pair turned          |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 21  | global route, solver | func_fast   | +18.7  | 0     | +15.0  | 142      |     |                | congestion: not kept     |
+|     | pair back to back    |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 22  | final (routed),      | func_fast   | +28.5  | 0     | +14.5  | 70       | 0   |                | release sign-off runs:   |
+|     | stages 9 to 11 on run| func_slow   | +568.6 | 0     | +14.5  |          |     |                | electrical and slack     |
+|     | 19's tree, scan_en   | shift       | +3,393 | 0     | +14.5  |          |     |                | pass                     |
+|     | tree repaired        |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 23  | final (routed), the  | func_fast   | +28.5  | 0     | +14.5  | 70       | 0   | 30,060, 55.6%  | release sign-off runs    |
+|     | release              | func_slow   | +568.6 | 0     | +14.5  |          |     |                |                          |
+|     |                      | shift       | +3,393 | 0     | +14.5  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
 extracted wires: setup at SS, hold the worst of both corners (FF). The
 overflow column counts global-route tracks over the 25% of capacity kept
-back; no run went over the full capacity. The DRC column is the router's
+back (from run 19 on, at the first global route); no run went over the
+full capacity. Runs 20 and 21 stopped at global routing, where setup and
+hold are the flow's figures after the repair on global routes. The DRC column is the router's
 own check after fill. The sign-off command's findings on the layouts of
-runs 6 and 10 are in the records of the first sign-off run and of the
-final sign-off run. From run 7 on, utilization leaves filler and decap
+runs 6, 10, 12, 19, 22 and 23 are in the records of the first sign-off
+run, of the full sign-off runs and of the release sign-off runs. From run 7 on, utilization leaves filler and decap
 cells out.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run,
