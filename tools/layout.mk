@@ -177,9 +177,9 @@ VIEW_FILES   :=
 
 # $(1): mode, $(2): corner
 define view_rule
-$(LAYOUT_VIEWS)/$(TOP)_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: flow/12_views.tcl $(LAYOUT_FINAL)
+$(LAYOUT_VIEWS)/$(TOP)_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: flow/12_views.tcl tools/views_timer.tcl $(LAYOUT_FINAL)
 	mkdir -p $(LAYOUT_VIEWS) $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) laypnr -exit flow/12_views.tcl > $(LAYOUT_DIR)/logs/views_$(1)_$(2).log 2>&1 \
+	$(LAYOUT_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_TIMER=tools/views_timer.tcl laypnr -exit flow/12_views.tcl > $(LAYOUT_DIR)/logs/views_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/views_$(1)_$(2).log; exit 1; }
 VIEW_FILES += $(LAYOUT_VIEWS)/$(TOP)_$(1)_$(shell echo $(2) | tr A-Z a-z).lib
 endef
