@@ -19,6 +19,10 @@ read_constraints [list [file join constraints ${design}_${view_mode}.sdc]]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
+# The views are timed as sign-off times the block. The timer's settings for
+# that are the layout tool's own and stand beside its other scripts.
+source $::env(VIEW_TIMER)
+
 # VIEWS
 set views [file join $out_dir views]
 file mkdir $views

@@ -153,6 +153,17 @@ proc flat_session {} {
   }
   set_propagated_clock [all_clocks]
 
+  # The timer passes no rising edge through a clock gate whose SE is held
+  # at 1 (shift), and would leave the registers behind it untimed, where the
+  # timing view and sign-off time them. The gate's clock arcs do not depend
+  # on SE, so SE is held at 0 there and the unknown ENA keeps the clock free.
+  foreach gate [get_cells * -filter "ref_name =~ ICG*"] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      set_case_analysis 0 $enable
+    }
+  }
+
   # CLOCKS, CASES, DRIVERS, LOADS, DERATES
   set lines [list "view timing flat $case"]
   set roots {}
