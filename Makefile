@@ -42,8 +42,9 @@ ci-layout: layout layout-check layout-check-fails layout-modes scan-shift scan-s
 
 # SIGN-OFF
 # Rebuilds the design from the checkout to GDS, runs the project's own checks
-# on the routed layout, writes the hand-off views and runs the sign-off
-# command. Every part runs, and the target fails if any of them fails.
+# on the routed layout, writes and checks the hand-off views and runs the
+# sign-off command. Every part runs, and the target fails if any of them
+# fails.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -53,5 +54,6 @@ signoff: layout-gds
 	for target in layout-check-final layout-clocks-final scan-shift-final reset-check scan-enable-report views; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
+	$(MAKE) -j3 views-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
