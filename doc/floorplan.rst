@@ -126,7 +126,8 @@ solver's load unit, which serve all nine Gram macros, gathered there, and
 global routing overflowed its reserve by 537 to 596 tracks in runs 13 to 15
 (the record of runs 14 to 18 has the steps). Kept for wires, the gap
 leaves 103 tracks over the reserve at the first global route in run 17, and
-70 in the final layout (run 23, 67 after the repair on global routes),
+70 in the final layout (run 23, 67 after the repair on global routes;
+runs 24 and 25, the release, built the same layout),
 mostly on M6 over the ninth Gram macro. Turning the solver pair (runs 20
 and 21) moved the overflow without removing it. The congestion map shows the
 overflow over the cell density (``make layout-congestion-map``):

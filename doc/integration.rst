@@ -9,10 +9,11 @@ place, connect, time and test it. Ports, formats and registers are
 specified in the interface specification, and the behaviour behind them in
 the specification.
 
-The block is not signed off (see Open items). Unless a figure says
-otherwise it comes from run 13, the routed layout of commit ``135fd78``.
-Figures that rest on the macros' typical-only timing or power views are
-marked as estimates.
+The block is signed off: ``make signoff`` ended SIGNOFF PASS on the layout
+and views of these notes. Unless a figure says otherwise it comes from run 25, the
+routed layout that ``make signoff`` built from a clean checkout of commit
+``23d22b1``, and its hand-off views. Figures that rest on the macros'
+typical-only timing or power views are marked as estimates.
 
 Ports and budgets
 -----------------
@@ -117,18 +118,18 @@ through the mux for clk_core, and skew, in ps):
 +-------------------+--------------------+--------------------+--------------------+
 | clock             | target             | SS                 | FF                 |
 +===================+====================+====================+====================+
-| clk_core          | 400, 80            | 297.3, 33.0        | 199.0, 34.0        |
+| clk_core          | 400, 80            | 298.5, 32.4        | 199.8, 34.2        |
 +-------------------+--------------------+--------------------+--------------------+
-| clk_up            | 350, 80            | 200.1, 7.8         | 129.5, 6.2         |
+| clk_up            | 350, 80            | 200.8, 8.1         | 130.0, 6.0         |
 +-------------------+--------------------+--------------------+--------------------+
-| clk_dn            | 350, 80            | 123.0, 5.9         | 80.6, 4.7          |
+| clk_dn            | 350, 80            | 123.1, 5.9         | 80.5, 4.5          |
 +-------------------+--------------------+--------------------+--------------------+
-| hclk              | 350, 80            | 116.7, 4.7         | 75.5, 4.9          |
+| hclk              | 350, 80            | 118.5, 4.7         | 76.6, 5.0          |
 +-------------------+--------------------+--------------------+--------------------+
 
 The figures are those of func_fast. Through the mux's slow side
-(func_slow and shift) clk_core arrives 2.5 ps later; the other clocks do
-not differ. The clk_core figures include the 20 macro clock pins, whose loads
+(func_slow and shift) clk_core's latest arrival and skew differ by at most
+0.2 ps; the other clocks do not differ. The clk_core figures include the 20 macro clock pins, whose loads
 come from the typical-only views.
 
 Forwarded clock
@@ -138,9 +139,9 @@ Forwarded clock
 of its own that is fed from a net of the clk_core tree. The net is chosen
 so that the port's edge lies close to the mean arrival at the core's
 registers, which is where the ``fe_`` and ``eq_`` budgets count from. The
-specification allows 80 ps between the two. Run 19 puts the port's edge
-5.5 ps before the mean arrival of clk_core at its flops at SS (270.0 ps
-against 275.6 ps from the clk_fast pin) and 5.0 ps before it at FF, in
+specification allows 80 ps between the two. Run 25 puts the port's edge
+5.6 ps before the mean arrival of clk_core at its flops at SS (271.3 ps
+against 276.9 ps from the clk_fast pin) and 5.0 ps before it at FF, in
 every mode. The top can therefore take the edge at ``clk_core_out`` as the
 reference of the ``fe_`` and ``eq_`` budgets. The port's load is 5 fF in
 the constraints, so the top should buffer it next to the pin.
@@ -213,7 +214,7 @@ low.
 To enter shift, the tester raises ``test_mode`` and ``scan_en``, runs every
 clock port at 10 ns, asserts the resets for 8 cycles and releases them, so
 that the mux opens its slow gate. This is the sequence of the scan shift
-check, which shifted 96 bits through all 16 chains of run 19's routed
+check, which shifted 96 bits through all 16 chains of run 25's routed
 netlist as expected.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and keeps to one clock.
@@ -222,7 +223,7 @@ of flops and inverters is odd. The verification plan gives the parity of
 each chain. The flow writes the order to ``scan_chains.txt`` in the layout
 folder. The chains are stitched clock by clock in a fixed order, which the
 constraints list so that each chain's ports are timed against its clock,
-and the flow stops if the two differ. In run 19:
+and the flow stops if the two differ. In run 25:
 
 +--------+----------+-----------------+
 | chains | clock    | flops a chain   |
@@ -265,36 +266,39 @@ on a port name that the layout lacks (``scan_enable``), on a port without
 loads (``ahb_hprot[0]``) and on ``test_mode``, whose loads are no scan
 pins.
 
-The repair built a tree of 1,227 buffers and inverters, with up to 21 of
-them between the port and a load. Run 19, measured by ``make signoff``
+The repairs built a tree of 1,234 buffers and inverters, with up to 21 of
+them between the port and a load. Run 25, measured by ``make signoff``
 (times in ps):
 
 +--------+-----------------------+--------+----------+---------+------------+
 | corner | loads                 | count  | earliest | latest  | worst slew |
 +========+=======================+========+==========+=========+============+
-| SS     | scan flop SE          | 18,594 | 44.3     | 1,828.4 | 599.2      |
+| SS     | scan flop SE          | 18,594 | 44.3     | 1,831.3 | 245.1      |
 +--------+-----------------------+--------+----------+---------+------------+
-| SS     | clock gate SE         | 20     | 214.8    | 1,812.4 | 145.4      |
+| SS     | clock gate SE         | 20     | 213.7    | 1,814.7 | 151.5      |
 +--------+-----------------------+--------+----------+---------+------------+
-| SS     | scan-out gate input   | 16     | 299.8    | 1,778.7 | 223.3      |
+| SS     | scan-out gate input   | 16     | 299.0    | 1,782.1 | 222.8      |
 +--------+-----------------------+--------+----------+---------+------------+
-| SS     | ``scan_out`` port     | 16     | 425.9    | 1,986.9 | 47.2       |
+| SS     | ``scan_out`` port     | 16     | 425.1    | 1,990.8 | 47.1       |
 +--------+-----------------------+--------+----------+---------+------------+
-| FF     | scan flop SE          | 18,594 | 22.0     | 906.1   | 273.9      |
+| FF     | scan flop SE          | 18,594 | 22.0     | 898.4   | 129.1      |
 +--------+-----------------------+--------+----------+---------+------------+
-| FF     | clock gate SE         | 20     | 112.8    | 886.8   | 82.7       |
+| FF     | clock gate SE         | 20     | 112.2    | 884.1   | 82.7       |
 +--------+-----------------------+--------+----------+---------+------------+
-| FF     | scan-out gate input   | 16     | 154.0    | 867.6   | 115.2      |
+| FF     | scan-out gate input   | 16     | 153.7    | 865.3   | 115.3      |
 +--------+-----------------------+--------+----------+---------+------------+
-| FF     | ``scan_out`` port     | 16     | 214.8    | 969.1   | 20.1       |
+| FF     | ``scan_out`` port     | 16     | 214.6    | 967.1   | 20.1       |
 +--------+-----------------------+--------+----------+---------+------------+
 
 The latest load is an SE pin of the AHB registers' held configuration
 (``u_regs.cfg_hold``) at SS and of the MAC array at FF. The tree holds no
 macro, so these figures do not rest on the typical-only views. Its worst
-slew, 599 ps at SS, is above the 320 ps that the constraints allow on
-timed nets: scan_en is constant in every mode, so no check of the flow or
-of sign-off sees it, and we list it as open.
+slew, 245 ps at SS, is within the Liberty's 320 ps. scan_en is constant in
+every mode, so the timer gives the tree no slew while the case analysis
+stands, and run 19's tree reached 599 ps behind small inverters that no
+repair had seen. The flow now lifts the case analysis on scan_en for one
+electrical repair at global route and one on extracted wires, and the
+sign-off command's electrical check, which reads these pins, passes.
 
 A change of ``scan_en`` must therefore reach every load at least the SE
 setup time before the next rising edge arrives there, which takes up to
@@ -378,8 +382,8 @@ these straps and on nothing below M9. The grid below them, as
 Offsets count from the core's lower left corner, 2.16 um inside the die.
 The rails climb to M5 and M5 to M8, never straight to M9, and the macros
 connect on their M4 pins. The floorplan document derives these sizes. Run
-12's static drop on the workload at TT was 0.75% on VDD and 0.89% on VSS,
-at 83.4 mW (estimates, because the macros' power is the specification's
+25's static drop on the workload at TT is 0.79% on VDD and 0.75% on VSS,
+at 83.3 mW (estimates, because the macros' power is the specification's
 assumed figure on typical views). The top's drop adds to the block's.
 
 Layers
@@ -409,7 +413,7 @@ Layers
 +--------+---------------------------------------------------------------+
 
 Signals route on M2 to M7, and the macros block M1 to M4 over their
-area. The abstract (LEF) of run 11's views blocks M1 to M9 over the whole
+area. The abstract (LEF) of run 25's views blocks M1 to M9 over the whole
 outline, so the top routes around the block and reaches the signal pins at
 the edges: ``up_*``, ``clk_up`` and ``rst_up_n`` on the west edge
 (M4), ``dn_*``, ``clk_dn`` and ``rst_dn_n`` on the east edge (M4), ``fe_*``
@@ -441,8 +445,11 @@ Hand-off views
 
 ``make views`` writes these into ``views/`` of the layout folder
 (``build/layout`` by default), from the final database. Each session
-extracts the wires for its timer as the final stage does, and fails if its
-view misses hold.
+extracts the wires for its timer as the final stage does, times each input
+of a gate on its own as the sign-off command does, and fails if its view
+misses hold. No TT view is written. The timing views carry no power, and
+the block's power at TT is the sign-off figure of the section on power; a
+top that times at TT can read the routed netlist with the SPEF.
 
 +-----------------------------------------+----------------------------------------------+
 | file                                    | contents                                     |
@@ -473,6 +480,48 @@ view misses hold.
 |                                         | view but the GDS names them in its first line|
 +-----------------------------------------+----------------------------------------------+
 
+Run 25's view sessions, which leave the port driver out, meet hold at
+every input and output at 0 ns of external delay (times in ps; the
+inputs' and outputs' figures are the worst hold from an input and to an
+output):
+
++-----------+--------+---------+------+---------------------------+----------------------------+
+| mode      | corner | setup   | hold | inputs                    | outputs                    |
++===========+========+=========+======+===========================+============================+
+| func_fast | SS     | 28.7    | 34.0 | 48.1 (``ahb_hwdata[29]``) | 124.9 (``ahb_hrdata[8]``)  |
++-----------+--------+---------+------+---------------------------+----------------------------+
+| func_fast | FF     | 315.5   | 10.5 | 10.5 (``fe_tdata[5]``)    | 54.5 (``dn_tx_tdata[57]``) |
++-----------+--------+---------+------+---------------------------+----------------------------+
+| func_slow | SS     | 567.1   | 34.0 | 48.1 (``ahb_hwdata[29]``) | 124.9 (``ahb_hrdata[8]``)  |
++-----------+--------+---------+------+---------------------------+----------------------------+
+| func_slow | FF     | 800.0   | 10.1 | 10.1 (``fe_tdata[5]``)    | 54.5 (``dn_tx_tdata[57]``) |
++-----------+--------+---------+------+---------------------------+----------------------------+
+| shift     | SS     | 3,400.2 | 34.0 | 48.1 (``ahb_hwdata[29]``) | 124.9 (``ahb_hrdata[8]``)  |
++-----------+--------+---------+------+---------------------------+----------------------------+
+| shift     | FF     | 4,187.3 | 10.2 | 10.2 (``fe_tdata[5]``)    | 54.5 (``dn_tx_tdata[57]``) |
++-----------+--------+---------+------+---------------------------+----------------------------+
+
+``make views-check`` checks the views against the routed DEF and against
+flat timing: the LEF's size and pins against the DEF, every Liberty's
+ports and arcs (setup and hold on each synchronous input against its
+clock, clock to output on each output, no arc between the asynchronous
+clocks), the stamps against the manifest, and a small top that
+instantiates the block from its LEF and Liberty, with the constraints'
+driver and load, whose port slacks it compares with a flat session of the
+routed netlist per mode and corner, within 10 ps. On run 25's views every
+part passes, and the largest difference is 5.8 ps at SS
+(``up_tx_tuser[7]`` setup) and 5.2 ps at FF (``up_tx_tlast`` setup), the
+model the more pessimistic. The views are timed input by input, as the
+sign-off command times the block. The flat session holds SE at 0 on clock
+gates whose SE the shift mode holds at 1, because the timer passes no
+clock edge through them otherwise; their clock arcs do not depend on SE.
+The timing model leaves out exceptions with ``-through`` or ``-to``, which
+changed no port's slack beyond these figures.
+``make views-check-fails`` shows it failing on an abstract without a pin,
+a Liberty without a setup arc, a folder without views, SDC views that loop
+or stop after their clocks, a port table that stops early and a flat
+session whose budgets differ from the SDC view's.
+
 The switching test results are the document "Clock switching test
 results".
 
@@ -481,21 +530,23 @@ Open items
 
 The README's status lists these as open:
 
-- The full sign-off run on run 12 fails one item: 322.6 ps of slew at the
-  scan-out port buffer of chain 2 against 320 ps. Run 13 mends it and
-  passes the electrical and slack checks, but no full sign-off run has
-  been made on it.
+- Global routing ends 67 tracks over the 25% of capacity that it keeps
+  back (70 at the first route), none over the full capacity, and the
+  detailed route closes them. The block leaves less room than planned for
+  routing ECOs near the ninth Gram macro and the solver pair.
+- With the routed netlist's SDF delays, clk_core's shortest phase is
+  495 ps at SS and FF and clk_core_out's 489 and 490 ps, against 500 ps, also away
+  from any switch: the clock path stretches one phase of a 50% source. A top
+  that needs 500 ps at its own flops must budget that distortion with its
+  own tree's.
 - The slack, power and IR figures that rest on the macros are estimates.
-  The DRC deck ran on 120 of the die's 600 windows.
-- The view sessions of run 12 reported a worst hold slack of -18.1 ps
-  at FF and -9.8 ps at SS. They extracted the wires with their couplings
-  listed, which read hold at the weight and Gram macros 31 ps worse at FF
-  than the final stage. They now extract as the final stage does and
-  fail on a hold miss.
+  The DRC deck ran on the windows that the sign-off command samples, not on
+  the whole die.
 - ``eq_tlast``, ``eq_tuser``, ``up_tx_tlast``, ``up_tx_tuser``,
   ``dn_tx_tlast`` and ``dn_tx_tuser`` are X from reset until the first
   beat, so the receivers must read them only with ``tvalid``.
-- The block has 86,738 logic cells against the specification's estimate
-  of 50,000. Global routing ends over the capacity that it keeps back
-  (478 tracks in run 12, 565 in run 13), and the detailed route closes
-  them. Four mutants survive.
+- Four mutants survive the sign-off mutant check of run 25; the verification plan
+  gives the reason for each.
+- The functional limits of the specification's section Known limits: a
+  Gram packet cut at the tail, an upstream core reset during the Gram step,
+  and a selected clock that stops.

@@ -398,13 +398,18 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The sign-off mutant check of run 12 caught 26 of the 30 mutants drawn over
-all modules. For each of the four survivors we looked for a port or a check
+all modules. For each of its four survivors we looked for a port or a check
 that can show it. The ``rounding`` run now catches one of them. The other
 three change nothing that a port, the scan shift or the reset check can see,
 so they stay as survivors. Numbers are those of the draw, which the bench
 change did not move. With ``rounding`` in, the sign-off bench check passed
 all twelve runs (9.3 s of simulation), and the mutant check caught 27 of 30
 (90%) and 20 of 20 in control logic.
+
+In the release runs the check caught 27 of 30 (run 24) and 26 of 30 (run
+25, 86.7% against the bar of 85%), with 20 of 20 in control logic both
+times. Run 25 kept mutant 22, which run 24 had set aside by rule, and it
+survived; it is the last row below.
 
 +----------+--------------------------------+--------------------------------------------------------------+
 | mutant   | change                         | finding                                                      |
@@ -448,6 +453,16 @@ all twelve runs (9.3 s of simulation), and the mutant check caught 27 of 30
 |          |                                | input held at 1. What it changes is timing analysis: case    |
 |          |                                | analysis of the shift mode no longer blocks the path from    |
 |          |                                | the synchronizer's flops.                                    |
++----------+--------------------------------+--------------------------------------------------------------+
+| 22       | ``deq_icg.sv`` line 9: the     | No port, by reading, not by a run. The mutant clocks the     |
+|          | enable of weight macro 3's     | macro in every cycle. The macro model acts on a clock edge   |
+|          | clock gate held at 1           | only with ``ce_in`` high, and the read register after it is  |
+|          |                                | clocked without the gate, so an edge with ``ce_in`` low      |
+|          |                                | changes nothing. We did not prove that ``ce_in`` is low      |
+|          |                                | whenever the sequencer closes the gate. Only power can show  |
+|          |                                | the mutant. Run 24's mutant check set it aside by its rule   |
+|          |                                | for a RAM's idle pins and drew another; run 25's, on the     |
+|          |                                | same RTL and bench, kept it, and it survived.                |
 +----------+--------------------------------+--------------------------------------------------------------+
 
 Scan shift and reset checks

@@ -94,6 +94,14 @@ placer; utilization is that area over the core.
 |     | release              | func_slow   | +568.6 | 0     | +14.5  |          |     |                |                          |
 |     |                      | shift       | +3,393 | 0     | +14.5  |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 24  | final (routed),      | func_fast   | +28.5  | 0     | +14.5  | 70       | 0   | 30,060, 55.6%  | release sign-off runs    |
+|     | make signoff at      | func_slow   | +568.6 | 0     | +14.5  |          |     |                |                          |
+|     | de8d01c              | shift       | +3,393 | 0     | +14.5  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 25  | final (routed), the  | func_fast   | +28.5  | 0     | +14.5  | 70       | 0   | 30,060, 55.6%  | release sign-off runs    |
+|     | release: make signoff| func_slow   | +568.6 | 0     | +14.5  |          |     |                |                          |
+|     | at 23d22b1           | shift       | +3,393 | 0     | +14.5  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -103,7 +111,7 @@ back (from run 19 on, at the first global route); no run went over the
 full capacity. Runs 20 and 21 stopped at global routing, where setup and
 hold are the flow's figures after the repair on global routes. The DRC column is the router's
 own check after fill. The sign-off command's findings on the layouts of
-runs 6, 10, 12, 19, 22 and 23 are in the records of the first sign-off
+runs 6, 10, 12, 19, 22, 24 and 25 are in the records of the first sign-off
 run, of the full sign-off runs and of the release sign-off runs. From run 7 on, utilization leaves filler and decap
 cells out.
 

@@ -3,16 +3,16 @@ lyonnesse_deq,bench_cycles_per_tone,8
 lyonnesse_deq,bench_mac_columns,4
 lyonnesse_deq,bench_passthrough_fast_ns,15.13
 lyonnesse_deq,bench_passthrough_slow_ns,25.37
-lyonnesse_deq,cell_area_um2,14721.1
+lyonnesse_deq,cell_area_um2,14769.9
 lyonnesse_deq,core_area_um2,54050.6
 lyonnesse_deq,die_area_um2,56078.2
-lyonnesse_deq,excepted_endpoints,20004
+lyonnesse_deq,excepted_endpoints,19980
 lyonnesse_deq,exceptions,24
-lyonnesse_deq,hold_slack_ns,0.010826
+lyonnesse_deq,hold_slack_ns,0.01218
 lyonnesse_deq,max_delays_ns,18.0345
 lyonnesse_deq,period_ns,1
-lyonnesse_deq,power_mw,83.421
-lyonnesse_deq,setup_slack_ns,0.025565
+lyonnesse_deq,power_mw,83.337
+lyonnesse_deq,setup_slack_ns,0.036503
 lyonnesse_deq,synth_cells,86980
 lyonnesse_deq,timed_endpoints,119663
-lyonnesse_deq,wire_length_um,965612
+lyonnesse_deq,wire_length_um,1.02451e+06
