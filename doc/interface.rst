@@ -80,6 +80,12 @@ before it moves, and it expects the same of its neighbours.
 
 The ``fe_`` and ``eq_`` ports are timed against ``clk_core_out``.
 
+In release 1.1, ``fe_tuser[5:2]`` of the slot-mark beat carries the slot
+number, a running slot count modulo 16 (see the specification, section Chain
+recovery). Release 1.0 ignores these bits. The chain beats of release 1.1
+carry slot and group numbers in bits that release 1.0 sends as zero, so nodes
+of the two releases cannot share a chain.
+
 No port accepts a beat while the logic behind it is in reset. ``fe_tready``
 falls with the core reset. ``up_rx_tready`` and ``dn_rx_tready`` fall with
 the core reset or with their own link reset. ``up_tx_tvalid`` and
@@ -143,12 +149,13 @@ Registers
 
 All registers are 32 bits, on hclk. Unused bits read 0 and ignore writes.
 A write to a read-only register gets OKAY and is ignored. Every address from
-0x030, and every unaligned address, gets ERROR.
+0x030 (0x034 in release 1.1), and every unaligned address, gets ERROR.
 
 +--------+-------------+------+--------------------------------------------+
 | offset | name        | type | fields                                     |
 +========+=============+======+============================================+
-| 0x000  | ID          | RO   | 0x4C44_5101                                |
+| 0x000  | ID          | RO   | 0x4C44_5101 (release 1.0), 0x4C44_5111     |
+|        |             |      | (release 1.1)                              |
 +--------+-------------+------+--------------------------------------------+
 | 0x004  | ROLE        | RW   | [1:0] 0 middle, 1 head, 2 tail, 3 single   |
 +--------+-------------+------+--------------------------------------------+
@@ -178,14 +185,21 @@ A write to a read-only register gets OKAY and is ignored. Every address from
 +--------+-------------+------+--------------------------------------------+
 | 0x02C  | SLOTS       | RO   | [15:0] slots completed since core reset    |
 +--------+-------------+------+--------------------------------------------+
+| 0x030  | WAIT_LIMIT  | RW   | release 1.1: [4:0] n, the wait limit is    |
+|        |             |      | 2^n clk_core cycles (reset 21); a written  |
+|        |             |      | value under 10 is stored as 10, one over   |
+|        |             |      | 24 as 24                                   |
++--------+-------------+------+--------------------------------------------+
 
-The configuration registers (ROLE to SHIFTS) take effect in the core only
+The configuration registers (ROLE to SHIFTS, and WAIT_LIMIT in release 1.1) take effect in the core only
 through COMMIT. The core takes a committed copy at the next slot boundary,
 that is when it is idle, and keeps it through an AHB reset. A write to
 COMMIT while [0] reads 1 is ignored. After a core reset the registers send
 the last committed copy again, and the core takes it when it is idle.
-COMMIT[0] reads 1 during that reload too. A core reset between an AHB reset
-and the next COMMIT loads the reset values.
+COMMIT[0] reads 1 during that reload too. In release 1.0 a core reset
+between an AHB reset and the next COMMIT loads the reset values. In release
+1.1 it reloads the last committed configuration, which the AHB reset leaves
+valid, and the front end takes no slot mark until that reload is done.
 
 A CLK_SWITCH write is answered as the specification describes in its section
 "Clock mux and switching".
@@ -226,7 +240,8 @@ set while rst_core_n is asserted and the registers are out of reset, and
 stays set for as long as the core reset lasts. An AHB reset alone sets no
 event, so after power-up the bit is set only if the core reset outlasts the
 AHB reset by a few hclk cycles. The
-core's events (bits 2 to 6) cross to hclk by handshake. An event whose pulse
+core's events (bits 2 to 6, and 8 and 9 in release 1.1) cross to hclk by
+handshake. An event whose pulse
 falls inside a core reset is lost, a link reset that begins during a core
 reset included. An event in flight when the AHB reset asserts may be
 reported again after it.
@@ -251,6 +266,15 @@ reported again after it.
 +-------+------------------+------------------------------------------------+
 | 7     | CORE_RESET       | rst_core_n was asserted                        |
 +-------+------------------+------------------------------------------------+
+| 8     | WAIT_LIMIT       | release 1.1: a wait for a neighbour reached    |
+|       |                  | the wait limit                                 |
++-------+------------------+------------------------------------------------+
+| 9     | GROUP_INCOMPLETE | release 1.1: a Gram group was sent alone, or a |
+|       |                  | group was flagged incomplete                   |
++-------+------------------+------------------------------------------------+
+
+Bits 8 and 9 exist in release 1.1 only, where they are core events like bits
+2 to 6. In release 1.0 they read 0.
 
 Where requests meet
 -------------------

@@ -728,6 +728,310 @@ cells with their logic, in the whole block. A MAC column is 2.7% of the
 block, so the number of columns does not set the size. We keep
 ``MAC_COLUMNS`` at 4, because 3 columns take 12 cycles a tone.
 
+Chain recovery (release 1.1)
+----------------------------
+
+Release 1.0 numbers nothing on the chain. A node pairs its own slot with the
+upstream packets by their order alone, and takes the next upstream Gram packet
+after a cut as the same group. Two cases then corrupt a slot without a mark
+(see Known limits). Release 1.1 numbers every Gram and inverse packet by slot
+and group, makes the tail's sum exact when a cut group is sent again, marks
+every group whose sum or inverse misses a contribution, and bounds every wait
+for a neighbour. Release 1.1 is an ECO on the 1.0 database. Where this section
+and the sections above differ, this section describes release 1.1 and the
+sections above release 1.0.
+
+Slot and group numbers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The front end takes a slot number from ``fe_tuser[5:2]`` of the slot-mark
+beat and keeps it for the slot. The radio unit's timing must give a running
+slot count modulo 16, one more for every slot. The other estimate beats'
+``fe_tuser[5:2]`` are ignored. A slot number that is not one more than the
+last one raises FRAMING, except for the first slot after a core reset. The
+node then cannot trust its pairing for that slot, so it sends every Gram and
+data beat of the slot with the error mark.
+
+Slot numbers are compared modulo 16. A difference of 1 to 7 means later and
+one of 8 to 15 earlier. Neighbours stay within 7 slots (3.5 ms) of one
+another, because each node's front end holds at most a few slots of data.
+A front end that gives the same number to every slot (``fe_tuser[5:2]``
+tied) therefore gets every slot marked.
+
+Chain beats
+~~~~~~~~~~~
+
+Release 1.1 uses bits that release 1.0 sends as zero.
+
++-------------+-----------------------+----------------------------------------+
+| packet      | field                 | bits                                   |
++=============+=======================+========================================+
+| Gram group  | slot number           | beat 0, ``tdata[35:32]``               |
+|             +-----------------------+----------------------------------------+
+|             | group number          | beat 0, ``tdata[41:36]``               |
++-------------+-----------------------+----------------------------------------+
+| inverse     | slot number           | every beat, ``tdata[107:104]``         |
+| group       +-----------------------+----------------------------------------+
+|             | group number          | every beat, ``tdata[113:108]``         |
+|             +-----------------------+----------------------------------------+
+|             | incomplete flag       | every beat, ``tdata[114]``             |
++-------------+-----------------------+----------------------------------------+
+
+``tdata[63:32]`` of Gram beat 0 is the imaginary part of entry (0,0), which is
+real and therefore zero in every local group. The chain adder adds the other
+three 32-bit lanes of beat 0 and every lane of beats 1 to 17, and writes the
+header lane itself. The tail writes zero in that lane when it stores a sum.
+Every other bit that release 1.0 leaves at zero stays zero. The incomplete
+flag is carried in ``tdata`` and an inverse beat never carries the error mark,
+so an inverse beat is never taken for an abort beat. Kind 3 is still never
+sent. A Gram packet whose sum misses a contribution carries the error mark on
+every beat.
+
+A well-formed beat 0 that arrives while a packet is open cuts that packet,
+with one framing event, and starts a new one. Release 1.0 dropped such a
+beat 0 with the rest of its packet, which would lose a group sent again
+after a break.
+
+A release 1.0 head sends the group number 0 in every Gram packet, so a
+release 1.1 node downstream of it takes each later group as a repeat.
+Release 1.0 and 1.1 nodes therefore cannot share a chain. The ID register
+reads 0x4C44_5111 in release 1.1, so software can check every node.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The chain adder starts a slot as in release 1.0, when it is idle and the
+local Gram count of a new slot is not zero, and takes the front end's slot
+number with it. The front end cannot take the next slot mark before then,
+because the sequencer leaves the pilot phase only when every inverse of the
+slot has arrived. Every Gram and inverse packet that the node sends carries
+that slot number and its group number.
+
+A node with an upstream expects the upstream Gram packets of its slot in group
+order, and checks beat 0 of each against the expected slot and group:
+
++-------------------------------+----------------------------------------------+
+| upstream beat 0               | action                                       |
++===============================+==============================================+
+| same slot, expected group     | taken                                        |
++-------------------------------+----------------------------------------------+
+| same slot, earlier group      | a repeated group, consumed and dropped       |
+|                               | without an event                             |
++-------------------------------+----------------------------------------------+
+| same slot, later group h      | the groups from the expected one up to h - 1 |
+|                               | are lost upstream. The node sends each of    |
+|                               | them alone with the error mark, and then     |
+|                               | takes group h                                |
++-------------------------------+----------------------------------------------+
+| earlier slot                  | stale, consumed and dropped with one framing |
+|                               | event                                        |
++-------------------------------+----------------------------------------------+
+| later slot                    | the rest of the slot's groups are lost       |
+|                               | upstream and are sent alone with the error   |
+|                               | mark. The packet waits for the next slot     |
++-------------------------------+----------------------------------------------+
+
+A beat is *consumed* when the node takes it, whether it uses or drops it.
+While the chain adder is idle, an upstream Gram packet waits, and upstream
+data tones are dropped, as in release 1.0. Data tones carry no number. They
+belong to the slot of the last upstream Gram beat 0 consumed on the stream,
+used or dropped. Tones of an earlier slot are dropped, with one framing event
+for each run of them. In the data step, a Gram packet of the same slot is a repeated group
+and is dropped, and one of a later slot ends the data step as in release
+1.0, with every pending local tone sent alone with the error mark.
+
+A group sent alone by a middle node is its local group. A group sent alone by
+the tail is what its Gram bank holds for it, which is its local group or,
+after a cut without a retry, the sums stored before the cut and local entries
+after it.
+
+Marks and flags
+~~~~~~~~~~~~~~~
+
+The tail sets the incomplete flag of a group when any beat that it sums into
+the group carries the error mark, or it keeps the group alone. Abort beats
+and dropped beats set nothing. The tail keeps the flags in a table of 64 bits,
+solves every group as usual and sends each group's flag on its inverse
+packets. Every other node copies the flag of each returned group into a table
+of its own. In the data step every tone of a flagged group is sent with the
+error mark, so the tail's ``eq_tuser[7]`` is set for it. Both tables are
+cleared when the slot starts.
+
+Inverse packets are checked against the expected slot and group in the same
+way. A repeated group is dropped. For a later group h, the groups up to h - 1
+are flagged and counted as returned, and a middle node passes group h on. A
+packet of an earlier slot is dropped, and so is a packet of the node's slot
+once every inverse of the slot is in. A packet of a later slot flags the rest
+of the slot's groups and waits for the next slot. ``dn_rx_tready`` is
+therefore high from the slot's start until a packet of a later slot waits.
+While the chain adder is idle, a packet whose slot is not later than the
+last slot that the node ran is dropped, and any other waits, as does every
+packet after a core reset until the first slot starts. A flagged group's
+filter is formed from whatever its Gram bank entries hold, and every tone of
+the group carries the error mark.
+
+Cut packets
+~~~~~~~~~~~
+
+A packet is cut at a receiver by an abort beat or by a framing break. A Gram
+packet cut at the tail leaves the beats summed so far stored. The tail keeps
+their number, the *resume count*, with the slot and group. A beat counts once
+its write is granted or held in the write register, which never loses a
+grant. A cut of a packet sent again never lowers the count. The count is
+cleared when the group is settled, by a whole packet, by a later packet or
+by the retry window, and when a slot starts. A middle node completes its own
+outgoing packet with abort beats, as in release 1.0.
+
+The next upstream Gram packet decides what the cut was, if its beat 0 arrives
+within the retry window of 4,096 clk_core cycles after the cut. Otherwise
+the cut group is lost, as for a later group, and a packet of that group that
+comes later is a repeated one:
+
+- The same slot and group: the group is sent again. A middle node reads its
+  local group again and adds every beat, as in release 1.0, so its resent
+  beats equal the ones it sent before the cut. The tail drops the beats below
+  the resume count, whose sums it already holds, and sums the rest. Each
+  local group therefore enters the tail's sum exactly once.
+- A later group or slot: the cut group is lost, as in the table above.
+
+An inverse packet cut at a middle node is completed upstream with abort
+beats, as in release 1.0. If the next inverse packet has the same slot and
+group and begins within the retry window, it is the group sent again, and it
+rewrites every entry of the group, which is safe because an inverse is stored
+and not summed. A later group, or the end of the window, flags the cut one.
+
+No node of release 1.1 sends a packet again by itself. A group is sent again
+only by a neighbour that does so on its own, such as a link layer with
+replay. A cut without a retry therefore costs the group its exactness, never
+its mark.
+
+Wait limit
+~~~~~~~~~~
+
+Each of three waits has a counter of clk_core cycles: the Gram step's wait for
+an upstream Gram beat, the data step's wait for an upstream tone, and the
+wait for the slot's inverses, which starts only when the node's own Gram step
+has ended. A counter runs only while the node needs that stream and could
+take a beat of it, so it stops while the node's own output is held back, and
+restarts at every beat consumed. The limit is 2^n cycles, with n from the
+``WAIT_LIMIT`` register (reset 21, that is 2.1 ms in fast mode and 4.3 ms in
+slow mode). At the limit the node gives up that stream for the slot:
+
+- Gram step: the rest of the slot's groups are sent alone with the error
+  mark.
+- Data step: the rest of the slot's tones are sent alone with the error mark.
+- Inverses: every group not yet returned is flagged and counted as returned.
+
+``EVENTS.WAIT_LIMIT`` is set. The longest wait of normal operation is a Gram
+step's wait for an upstream node that is still in the data step of the last
+slot, under one slot (500 us). After a fault, waits chain up: a node that
+gave up at the limit sends its next slot up to a limit and a data step late.
+The reset value leaves room for one such delay on top of the longest normal
+wait. The slot budget holds only within the specification's slow-mode range
+(26 groups or fewer), and so does this margin.
+
+Resets
+~~~~~~
+
+The table gives the outcome of a core reset of node U, whose downstream
+neighbour is D. Slot s is the slot in progress at U.
+
++--------------------+-----------------------------------------------------------+
+| reset of U         | outcome                                                   |
++====================+===========================================================+
+| in the Gram step,  | U's transmit FIFO completes a started packet with abort   |
+| or in its pilot    | beats. D waits until U's first Gram packet of its next    |
+| before any Gram    | slot arrives (a later slot), or up to the wait limit.     |
+| packet of slot s   | It then sends the rest of its groups of slot s alone with |
+|                    | the error mark, and every node downstream sums them with  |
+|                    | the mark. The tail flags those groups, and every node     |
+|                    | marks their tones. The same packet ends D's data step of  |
+|                    | slot s, so D sends every tone of slot s alone with the    |
+|                    | error mark. D's next slot is paired with U's by slot      |
+|                    | number.                                                   |
++--------------------+-----------------------------------------------------------+
+| in the solve or    | Every Gram group of slot s reached the tail, so the       |
+| the inverse return | inverses are exact for D and the nodes downstream. D      |
+|                    | sends every tone of slot s alone with the error mark, as  |
+|                    | above. U holds D's inverses of slot s after its reset and |
+|                    | drops them when its next slot starts. The nodes upstream  |
+|                    | of U flag the inverses that U would have forwarded at the |
+|                    | wait limit.                                               |
++--------------------+-----------------------------------------------------------+
+| in the data step   | D sends every remaining tone of slot s alone with the     |
+|                    | error mark, once U's next slot arrives or at the wait     |
+|                    | limit.                                                    |
++--------------------+-----------------------------------------------------------+
+
+U's own front end drops beats until the next slot mark, as in release 1.0,
+and U's next slot is exact if its upstream and downstream are in step. A
+core reset of the tail or of a middle node during the solve or the inverse
+return leaves the nodes upstream without the rest of the inverses. Each of
+them flags those groups at the wait limit, so every tone of them is marked,
+and the chain is paired by slot number again at the next slot. A core reset
+clears the node's receive FIFOs, as in release 1.0, so upstream beats held
+there are lost and their groups are sent alone and flagged.
+
+A link reset clears what its FIFOs hold. The receiver then sees a framing
+break or no further beat. The groups lost with them are sent alone and
+flagged, at the next packet or at the wait limit, and tones are sent alone
+with the error mark as in release 1.0. The transmit FIFO refuses core writes
+while its link reset lasts, so no beat is lost on the core side. An AHB
+reset alone does not reach the chain. In release 1.1 the AHB reset no longer
+stops the registers from sending the last committed configuration again
+after a core reset, so a core reset after an AHB reset reloads the committed
+configuration, not the registers' reset values. After a core reset the front
+end also waits for that reload before it takes a slot mark. Two events in
+one slot are handled one after the other, because each leaves every node in
+one of the states above.
+
+The chain is in step again at the first slot that every node starts after
+the last reset, because every packet is paired by its slot number. A node
+whose slot was cut short may finish it up to a wait limit late, and then
+catches up over the following slots by the 140 us of margin that each slot
+leaves in fast mode. Realignment within the slot is not attempted: it would
+need the lost groups again from a node that has already reset, and the sum of
+a group cannot be formed without every node's local group.
+
+Events
+~~~~~~
+
++-------+------------------+------------------------------------------------+
+| bit   | name             | event                                          |
++=======+==================+================================================+
+| 8     | WAIT_LIMIT       | a wait for a neighbour reached the wait limit  |
++-------+------------------+------------------------------------------------+
+| 9     | GROUP_INCOMPLETE | the node sent a Gram group alone, or flagged a |
+|       |                  | group incomplete                               |
++-------+------------------+------------------------------------------------+
+
+Both cross to hclk by handshake, as the other core events do. A packet of an
+earlier slot, a run of tones of an earlier slot and a slot number out of
+sequence raise FRAMING. TONE_MISSING is set, as in release 1.0, for every tone
+sent with the error mark.
+
+State
+~~~~~
+
+Release 1.1 adds this state to the units, in clk_core.
+
++----------------------+-----------------------------------------------------+
+| unit                 | state                                               |
++======================+=====================================================+
+| front-end input      | slot number of the slot in progress and of the last |
+|                      | slot (4 bits each, with a valid bit); a wait for    |
+|                      | the configuration reload after a core reset         |
++----------------------+-----------------------------------------------------+
+| chain adder          | slot number of its slot; slot of the last upstream  |
+|                      | Gram beat 0 consumed, with a valid bit; the resume  |
+|                      | count (5 bits) with its slot and group; the retry   |
+|                      | window counter (12 bits); the incomplete table (64  |
+|                      | bits); three wait counters (24 bits each)           |
++----------------------+-----------------------------------------------------+
+| AHB registers        | EVENTS bits 8 and 9, ID, WAIT_LIMIT (5 bits, in the |
+|                      | committed configuration)                            |
++----------------------+-----------------------------------------------------+
+
 Known limits
 ------------
 
@@ -740,3 +1044,6 @@ The design does not recover from these cases:
   number, so the chain cannot realign its groups.
 - A selected clock that stops. The mux decides in the running source's clock
   and cannot switch away from a stopped one. Only ``rst_core_n`` recovers.
+
+Release 1.1 (section Chain recovery) is planned to remove the first two
+limits. They stay listed until its cases pass on the ECO's netlist.
