@@ -21,6 +21,8 @@ KIND_GRAM = 0
 KIND_INVERSE = 1
 KIND_DATA = 2
 
+RELEASES = ("1.0", "1.1")
+
 # Complex integers are numpy int64 arrays whose last axis holds (re, im).
 
 
@@ -187,13 +189,22 @@ def pack_complex(values, width):
     return word
 
 
-def fe_beats(estimates, samples):
+def check_release(release):
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}")
+    return release == "1.1"
+
+
+def fe_beats(estimates, samples, release="1.0", slot=0):
     """One slot: estimate beats group by group and layer by layer, then data symbols."""
+    numbered = check_release(release)
     beats = []
     groups = estimates.shape[0]
     for b in range(groups * LAYERS):
         g, layer = divmod(b, LAYERS)
         tuser = 0b01 | (0b10 if b == 0 else 0)
+        if numbered and b == 0:
+            tuser |= (slot & 0xF) << 2
         tlast = int(b == groups * LAYERS - 1)
         beats.append((tlast, tuser, pack_complex(estimates[g, :, layer, :], 12)))
     for symbol in samples:
@@ -203,22 +214,68 @@ def fe_beats(estimates, samples):
     return beats
 
 
-def gram_beats(gram):
+# The Gram header takes the lane of the imaginary part of entry (0,0), which
+# is zero in every local group and in every sum.
+GRAM_HEADER_LANE = 0xFFFFFFFF << 32
+
+
+def gram_header(slot, group):
+    return ((slot & 0xF) | ((group & 0x3F) << 4)) << 32
+
+
+def gram_packet(entries, group, slot=None, marks=None):
+    """One Gram group (36 entries); slot None sends release 1.0 beats without a header."""
     beats = []
-    for group in gram:
-        for k in range(GRAM_BEATS):
-            tuser = (k << 3) | KIND_GRAM
-            beats.append((int(k == GRAM_BEATS - 1), tuser, pack_complex(group[2 * k:2 * k + 2], 32)))
+    for k in range(GRAM_BEATS):
+        tdata = pack_complex(entries[2 * k:2 * k + 2], 32)
+        if slot is not None and k == 0:
+            tdata = (tdata & ~GRAM_HEADER_LANE) | gram_header(slot, group)
+        mark = int(marks[k]) if marks is not None else 0
+        tuser = (k << 3) | (mark << 2) | KIND_GRAM
+        beats.append((int(k == GRAM_BEATS - 1), tuser, tdata))
     return beats
 
 
-def inverse_beats(mantissas, exponents):
+def gram_beats(gram, release="1.0", slot=0):
+    numbered = check_release(release)
     beats = []
-    for group, exponent in zip(mantissas, exponents):
-        for k in range(INVERSE_BEATS):
-            tdata = pack_complex(group[4 * k:4 * k + 4], 12) | ((int(exponent) & 0xFF) << 96)
-            tuser = (k << 3) | KIND_INVERSE
-            beats.append((int(k == INVERSE_BEATS - 1), tuser, tdata))
+    for g, group in enumerate(gram):
+        beats += gram_packet(group, g, slot if numbered else None)
+    return beats
+
+
+def inverse_header(slot, group, incomplete):
+    return ((slot & 0xF) | ((group & 0x3F) << 4) | (int(incomplete) << 10)) << 104
+
+
+def inverse_packet(mantissas, exponent, group, slot=None, incomplete=False):
+    """One inverse group; slot None sends release 1.0 beats without a header."""
+    beats = []
+    for k in range(INVERSE_BEATS):
+        tdata = pack_complex(mantissas[4 * k:4 * k + 4], 12) | ((int(exponent) & 0xFF) << 96)
+        if slot is not None:
+            tdata |= inverse_header(slot, group, incomplete)
+        tuser = (k << 3) | KIND_INVERSE
+        beats.append((int(k == INVERSE_BEATS - 1), tuser, tdata))
+    return beats
+
+
+def inverse_beats(mantissas, exponents, release="1.0", slot=0, incomplete=None):
+    numbered = check_release(release)
+    beats = []
+    for g, (group, exponent) in enumerate(zip(mantissas, exponents)):
+        flag = bool(incomplete[g]) if incomplete is not None else False
+        beats += inverse_packet(group, exponent, g, slot if numbered else None, flag)
+    return beats
+
+
+def abort_beats(kind, first, tone=0):
+    """Beats that complete a packet from beat number first on: error mark, zero data."""
+    last = {KIND_GRAM: GRAM_BEATS - 1, KIND_INVERSE: INVERSE_BEATS - 1, KIND_DATA: 1}[kind]
+    beats = []
+    for k in range(first, last + 1):
+        number = ((tone % 16) << 1) | k if kind == KIND_DATA else k
+        beats.append((int(k == last), (number << 3) | (1 << 2) | kind, 0))
     return beats
 
 
@@ -257,7 +314,7 @@ class PortStreams:
     floor_hit: bool
 
 
-def node_streams(results, estimates, samples, position):
+def node_streams(results, estimates, samples, position, release="1.0", first_slot=0):
     """Beats at the ports of the node at position, over every slot of the chain run.
 
     results: one SlotResult a slot; estimates (slots, N, G, 4, 8, 2);
@@ -266,14 +323,15 @@ def node_streams(results, estimates, samples, position):
     nodes = estimates.shape[1]
     streams = PortStreams([], [], [], [], [], [], False)
     for slot, result in enumerate(results):
-        streams.fe += fe_beats(estimates[slot, position], samples[slot, position])
-        inverse = inverse_beats(result.mantissas, result.exponents)
+        number = (first_slot + slot) % 16
+        streams.fe += fe_beats(estimates[slot, position], samples[slot, position], release, number)
+        inverse = inverse_beats(result.mantissas, result.exponents, release, number)
         if position > 0:
-            streams.up_rx += gram_beats(result.gram_sum[position - 1])
+            streams.up_rx += gram_beats(result.gram_sum[position - 1], release, number)
             streams.up_rx += data_beats(result.partial_sum[position - 1])
             streams.up_tx += inverse
         if position < nodes - 1:
-            streams.dn_tx += gram_beats(result.gram_sum[position])
+            streams.dn_tx += gram_beats(result.gram_sum[position], release, number)
             streams.dn_tx += data_beats(result.partial_sum[position])
             streams.dn_rx += inverse
         else:
