@@ -152,6 +152,82 @@ files they check the line widths and counts, recompute the outputs of three
 cases from their input files alone with plain integer arithmetic, and
 regenerate every case to confirm that the committed files are current.
 
+Release 1.1 chain model
+-----------------------
+
+``model/chain_events.py`` runs every node of a chain at packet level under the
+rules of the specification's section Chain recovery: slot and group numbers,
+the tail's resume count, groups sent alone with the error mark, the
+incomplete flag, and the wait limit. It takes a list of disturbances in the
+first slot of a case: a Gram packet cut at beat k of a group on the node's
+``up_rx``, an inverse packet cut on its ``dn_rx`` (each sent again once,
+twice, or not at all), and a core reset of the upstream or downstream
+neighbour in the Gram step, the solve, the inverse return or the data step.
+After an upstream reset, the upstream stream holds what its transmit FIFO held,
+abort beats for a started packet, and then that node's next slot. The model
+tracks, for every Gram sum, which nodes' local groups it holds, so a sum that
+holds one twice or misses one is found.
+
+``python3 model/gen_cases.py`` writes the release 1.0 cases in release 1.0
+formats and the ten release 1.1 cases below in release 1.1 formats.
+``--release 1.1`` writes every case in release 1.1 formats, the slot number
+of the first slot being 14, which the release 1.1 sources take. A release
+1.1 case adds ``events.hex``, one disturbance a line, and words 15 to 28 to
+``config.hex`` (release, first slot number, disturbances, WAIT_LIMIT to
+program, expected and open EVENTS bits, beats of the first slot in each
+stream, and the groups whose tones are compared in ``tlast`` and ``tuser``
+only). ``model/gen_cases.py`` gives the encoding.
+
++--------------------+----------+----------------------------------------------+------------------------------------+
+| case               | node     | disturbances in slot 0                       | marked or flagged in slot 0        |
++====================+==========+==============================================+====================================+
+| cut_tail           | 4 of 4   | Gram cuts at beats 1, 9 and 17, sent again   | group 3 and its tones              |
+|                    |          | (group 1 twice); group 3 cut at beat 6, not  |                                    |
+|                    |          | sent again                                   |                                    |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| cut_middle         | 2 of 4   | as cut_tail                                  | group 3 sent alone, its inverse    |
+|                    |          |                                              | and tones                          |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| cut_head_inverse   | 1 of 3   | inverse cuts at beats 1, 4 (twice) and 8,    | group 2's tones                    |
+|                    |          | sent again; group 2 cut at beat 6, not sent  |                                    |
+|                    |          | again                                        |                                    |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| cut_middle_inverse | 2 of 4   | inverse cuts at beats 1, 4 (twice) and 8,    | nothing                            |
+|                    |          | sent again                                   |                                    |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| reset_gram         | 3 of 4   | upstream core reset after group 1 beat 9     | groups 1 and 2 and every tone      |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| reset_solve        | 3 of 4   | upstream core reset after the Gram step      | every tone                         |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| reset_return       | 3 of 4   | upstream core reset after inverse group 1    | every tone                         |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| reset_tail_gram    | 4 of 4   | upstream core reset after group 1 beat 17    | group 2 and every tone             |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| reset_downstream   | 2 of 4   | downstream core reset after inverse group 1  | groups 2 and 3 (at the wait limit) |
+|                    |          |                                              | and their tones                    |
++--------------------+----------+----------------------------------------------+------------------------------------+
+| reset_data         | 3 of 4   | upstream core reset during tone 60           | tone 60's beat 1 and every later   |
+|                    |          |                                              | tone                               |
++--------------------+----------+----------------------------------------------+------------------------------------+
+
+The reset cases run two slots, numbered 15 and 0, and the second slot must be
+exact and unmarked. The cut cases run one slot, numbered 14. Where a flagged
+group's inverse never arrived, its filter is formed from whatever the Gram
+bank holds, which the specification does not define, so those tones are
+compared in ``tlast`` and ``tuser`` only.
+
+The model's checks add, for release 1.1: every Gram cut on beats 1 to 17 and
+every inverse cut on beats 1 to 8 at the tail, a middle node and the head,
+sent again, gives exactly the undisturbed sums, inverses, filters and outputs;
+in the ten cases and 38 further reset points, every unmarked beat equals the
+undisturbed run, no local group enters a sum twice, every unflagged group has
+the undisturbed inverse and filter, and the second slot equals the
+undisturbed run; and the undisturbed release 1.1 chain equals the release 1.0
+model at every position. Each of these checks was seen to fail on a wrong
+variant of the model (a tail that adds stored beats again, a cut inverse
+taken whole, tones sent alone without the mark, groups kept alone without a
+flag, missing inverses counted as arrived, a marked second slot).
+
 Accuracy
 --------
 
