@@ -27,12 +27,13 @@ unit-test:
 	$(MAKE) -f tests/unit/infra/Makefile all
 
 # CONTINUOUS INTEGRATION
-# Function (lock, design description, bench, coverage, mutants) and the
+# Function (lock, design description, bench, coverage, mutants), the release
+# 1.1 ECO's lock, design and bench checks on its patched copy, and the
 # four-state reset check, then the flow through placement with its checks,
 # the scan shift, the equivalence of the placed netlist and the early
 # sign-off of the placed layout in every mode.
 .PHONY: ci ci-function ci-layout
-ci: model-test ci-function unit-test reset-check reset-check-fails ci-layout
+ci: model-test ci-function eco-function unit-test reset-check reset-check-fails ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
@@ -57,3 +58,48 @@ signoff: layout-gds
 	$(MAKE) -j3 views-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# RELEASE 1.1 ECO
+# The ECO's sources are a copy of the checkout with the patches in eco/
+# applied, and with every case written again in release 1.1's formats.
+# The release 1.0 sources, constraints and flow are never touched.
+ECO_DIR      := build/eco
+ECO_TREE     ?= $(ECO_DIR)/tree
+ECO_PATCHES  ?= eco/bench.patch eco/rtl.patch
+ECO_CONFIG   := signoff/$(TOP)_eco.toml
+ECO_CASES    := cut_tail cut_middle cut_head_inverse cut_middle_inverse reset_gram reset_solve \
+                reset_return reset_tail_gram reset_downstream reset_data
+ECO_CASE_RUNS = $(foreach case,$(ECO_CASES),+test=case:$(case))
+
+.PHONY: eco-tree eco-function eco-cases
+# The copy is made in a staging folder and then synchronized by content, so
+# that a file the patches leave unchanged keeps its date and nothing built
+# from it is made again.
+eco-tree:
+	rm -rf $(ECO_TREE).new
+	mkdir -p $(ECO_TREE).new
+	git ls-files > $(ECO_DIR)/tracked.txt
+	tar -cf - -T $(ECO_DIR)/tracked.txt | tar -xf - -C $(ECO_TREE).new
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_TREE).new -p1 --batch --forward --quiet < $$patch || exit 1; \
+	done
+	cd $(ECO_TREE).new && python3 model/gen_cases.py --release 1.1 > /dev/null
+	python3 scripts/eco_design.py $(ECO_TREE) --source $(ECO_TREE).new --output $(ECO_TREE).new/eco_design.json \
+	  $(if $(ECO_RUNS),--runs $(ECO_RUNS))
+	python3 scripts/sync_tree.py $(ECO_TREE).new $(ECO_TREE)
+	rm -rf $(ECO_TREE).new
+
+# The ECO's lock, design and bench checks on the patched copy.
+eco-function: eco-tree
+	signoff run $(ECO_CONFIG) -D tree=$(ECO_TREE) --only lock,design,bench -j 8 --out build/signoff/eco_function
+
+# Each new case in a run of its own, on the patched RTL and on release 1.0's
+# RTL with only the bench patch applied. Every case must pass on the first
+# and fail on the second.
+eco-cases:
+	$(MAKE) eco-tree ECO_TREE=$(ECO_DIR)/cases11 ECO_RUNS="$(ECO_CASE_RUNS)"
+	$(MAKE) eco-tree ECO_TREE=$(ECO_DIR)/cases10 ECO_PATCHES=eco/bench.patch ECO_RUNS="$(ECO_CASE_RUNS)"
+	-signoff run $(ECO_CONFIG) -D tree=$(ECO_DIR)/cases11 --only bench -j 8 --out build/signoff/eco_cases11
+	-signoff run $(ECO_CONFIG) -D tree=$(ECO_DIR)/cases10 --only bench -j 8 --out build/signoff/eco_cases10
+	python3 scripts/expect_bench.py build/signoff/eco_cases11/report.json
+	python3 scripts/expect_bench.py build/signoff/eco_cases10/report.json $(foreach case,$(ECO_CASES),--fail case:$(case))
