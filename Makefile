@@ -44,8 +44,8 @@ ci-layout: layout layout-check layout-check-fails layout-modes scan-shift scan-s
 # SIGN-OFF
 # Rebuilds the design from the checkout to GDS, runs the project's own checks
 # on the routed layout, writes and checks the hand-off views and runs the
-# sign-off command. Every part runs, and the target fails if any of them
-# fails.
+# sign-off command, for release 1.0 and then for the release 1.1 ECO on it.
+# Every part runs, and the target fails if any of them fails.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -57,6 +57,7 @@ signoff: layout-gds
 	done; \
 	$(MAKE) -j3 views-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -103,3 +104,41 @@ eco-cases:
 	-signoff run $(ECO_CONFIG) -D tree=$(ECO_DIR)/cases10 --only bench -j 8 --out build/signoff/eco_cases10
 	python3 scripts/expect_bench.py build/signoff/eco_cases11/report.json
 	python3 scripts/expect_bench.py build/signoff/eco_cases10/report.json $(foreach case,$(ECO_CASES),--fail case:$(case))
+
+# ECO SIGN-OFF
+# The ECO's layout from release 1.0's, the project's own checks on it, its
+# hand-off views and their check, and the sign-off command on the ECO's
+# configuration. The layout rules of release 1.0 would make the ECO's
+# final.def from stage 10 again, so they are told that it is current (-o).
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
+ECO_KEEP_FINAL   = -o $(ECO_LAYOUT_DIR)/final.def
+
+.PHONY: eco-signoff eco-frozen-current eco-reset-check eco-scan-enable eco-views eco-views-check
+eco-frozen-current: $(ECO_LAYOUT_DIR)/final.def
+	python3 scripts/eco_frozen.py --changes $(ECO_LAYOUT_DIR)/changes.json \
+	  --removed $(ECO_LAYOUT_DIR)/reports/eco_removed.txt --output $(ECO_LAYOUT_DIR)/frozen.toml
+	cmp $(ECO_LAYOUT_DIR)/frozen.toml signoff/$(TOP)_eco.frozen.toml \
+	  || { echo "signoff/$(TOP)_eco.frozen.toml is not this ECO's list: see $(ECO_LAYOUT_DIR)/frozen.toml"; exit 1; }
+
+eco-reset-check:
+	$(MAKE) -C $(ECO_TREE) reset-check
+
+eco-scan-enable:
+	$(MAKE) scan-enable-report LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+
+eco-views:
+	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(ECO_KEEP_FINAL)
+
+eco-views-check:
+	$(MAKE) -j3 views-check LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(ECO_KEEP_FINAL)
+
+eco-signoff: eco-tree
+	$(MAKE) eco-layout
+	status=0; \
+	for target in eco-frozen-current eco-check eco-clocks eco-scan-shift eco-reset-check eco-scan-enable eco-views; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	$(MAKE) eco-views-check || status=1; \
+	signoff run $(ECO_CONFIG) -D tree=$(ECO_TREE) -D layout=$(ECO_LAYOUT_DIR) -D base=$(ECO_BASE_DIR) \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

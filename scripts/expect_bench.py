@@ -25,8 +25,14 @@ def main(argv=None):
         print("expect_bench: the bench check lists no run")
         return 1
 
+    # The sign-off command names a run after its plusargs, with ':' and '/' as '_'.
+    def plain(test):
+        return test.replace(":", "_").replace("/", "_")
+
     def test_of(run):
-        return run.split(",")[0].removeprefix("test=")
+        return plain(run.split(",")[0].removeprefix("test="))
+
+    args.fail = [plain(test) for test in args.fail]
 
     status = 0
     for wanted in args.fail:

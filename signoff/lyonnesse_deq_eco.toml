@@ -1,4 +1,4 @@
-include = "signoff/lyonnesse_deq.limits.toml"
+include = ["signoff/lyonnesse_deq.limits.toml", "signoff/lyonnesse_deq_eco.frozen.toml"]
 name = "lyonnesse_deq_eco"
 design = "$tree/eco_design.json"
 patience = 3
@@ -12,6 +12,35 @@ base = "build/layout"
 synth = "build/eco/synth/lyonnesse_deq.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# The ECO starts from release 1.0's routed layout. Its exceptions, in the
+# included file, are the cells that the ECO removed and the registers that it
+# added; every other cell keeps its place and its clock.
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch replaces the logic of 2,625 changed endpoints (swept gates removed, new registers clocked from the tree's leaves); the rest of the layout stays as release 1.0 left it"
+
+# Targets from the patch's size, set before the ECO run (runs/012_eco.rst):
+# its change list adds 11,270 gates, 272 registers and 4 port buffers and
+# sweeps about 9,600 cells on 2,625 changed endpoints. The trial runs on an
+# earlier patch added about 2,000 buffers in the repairs before routing and
+# took out about 200 new ones, touching 22,400 nets.
+[[goal]]
+figure = "cells_added"
+max = 15000
+
+[[goal]]
+figure = "cells_removed"
+max = 10200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 26000
 
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,290 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+set_thread_count $::env(ECO_THREADS)
+read_db [file join $out_dir 13_eco_netlist.odb]
+set block [ord::get_db_block]
+set reports [file join $out_dir reports]
+
+# NEW CELLS
+set handle [open $::env(ECO_CHANGES)]
+set change [string trim [read $handle]]
+close $handle
+set new_cells {}
+foreach entry [concat [dict get $change cells] [dict get $change registers_added]] {
+  set inst [$block findInst [dict get $entry name]]
+  if {$inst eq "NULL"} {
+    error "new cell [dict get $entry name] is not in the database"
+  }
+  dict set new_cells [$inst getName] $inst
+}
+# Port buffers that the netlist stage added stand at their pins already.
+set pinned {}
+foreach inst [$block getInsts] {
+  if {[string match "[dict get $change prefix]port_buffer_*" [$inst getName]]} {
+    dict set new_cells [$inst getName] $inst
+    lappend pinned $inst
+  }
+}
+
+# FILL
+remove_fillers
+
+# START PLACES
+# A new cell starts at the centroid of the placed cells on its signal nets.
+# Cells that meet only other new cells follow in later passes, from the
+# places their neighbours took.
+set core [$block getCoreArea]
+set pending {}
+dict for {name inst} $new_cells {
+  if {$inst ni $pinned} {
+    lappend pending $inst
+  }
+}
+for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
+  set later {}
+  set settled {}
+  foreach inst $pending {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [$neighbour isPlaced]} {
+          set box [$neighbour getBBox]
+          set sum_x [expr {$sum_x + [$box xCenter]}]
+          set sum_y [expr {$sum_y + [$box yCenter]}]
+          incr count
+        }
+      }
+      foreach port [$net getBTerms] {
+        set box [$port getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend later $inst
+      continue
+    }
+    set x [expr {min(max(round($sum_x / $count), [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(round($sum_y / $count), [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    lappend settled [list $inst $x $y]
+  }
+  foreach entry $settled {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $settled] == 0} {
+    break
+  }
+  set pending $later
+}
+if {[llength $pending] > 0} {
+  error "[llength $pending] new cells meet no placed cell, such as [[lindex $pending 0] getName]"
+}
+
+# LEGALIZE
+# Every cell of the routed design is locked, so that only the new cells move.
+set kept {}
+set before {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]]} {
+    continue
+  }
+  dict set kept $inst [$inst getPlacementStatus]
+  dict set before $inst [$inst getLocation]
+  if {[$inst getPlacementStatus] ne "LOCKED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set starts {}
+dict for {name inst} $new_cells {
+  dict set starts $name [$inst getLocation]
+}
+
+# SPREAD
+# The new logic is larger than what it replaces and its start places
+# cluster at the chain adder, so a full global route of the new cells left
+# at their start places overflowed by 8,513 tracks (135% of capacity at the
+# Gram bank's logic). Global placement spreads the new cells alone, from their
+# start places, with every cell of the routed design held where it is.
+# Port buffers stay at their pins.
+foreach inst [concat [dict keys $kept] $pinned] {
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+global_placement -routability_driven -skip_initial_place -density $place_density
+foreach inst [dict keys $kept] {
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# REPAIR BEFORE ROUTING
+# The new cones come from synthesis without the buffers that the flow's
+# repair gave release 1.0, and run 27 showed them at -3,055 ps of setup and
+# 8,134 pins over their limits once routed. They are repaired here on
+# placement estimates, as stages 6 and 8 repair the release. The cells of the
+# routed design are kept from resizing, so only their nets may be buffered.
+load_scenes
+load_timing
+set ::clock_tree_built 1
+read_modes
+propagate_clocks
+dict for {inst status} $kept {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+report_scenes [file join $reports eco_place_timing_before.rpt]
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+detailed_placement
+dict for {inst status} $kept {
+  $inst setDoNotTouch 0
+}
+
+# Repair takes out some of the new cells and adds buffers. The checks below
+# hold every new cell that is left, and the repair's buffers with them.
+set survivors {}
+dict for {name inst} $new_cells {
+  set found [$block findInst $name]
+  if {$found ne "NULL"} {
+    dict set survivors $name $found
+  }
+}
+set taken_out [expr {[dict size $new_cells] - [dict size $survivors]}]
+set new_cells $survivors
+foreach inst [$block getInsts] {
+  if {![dict exists $kept $inst] && ![dict exists $new_cells [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    dict set new_cells [$inst getName] $inst
+    dict set starts [$inst getName] [$inst getLocation]
+  }
+}
+puts "repair before routing: $taken_out new cells taken out, [dict size $new_cells] new cells now"
+estimate_parasitics -placement
+report_scenes [file join $reports eco_place_timing.rpt]
+
+dict for {inst status} $kept {
+  if {$status ne "LOCKED"} {
+    $inst setPlacementStatus $status
+  }
+}
+
+# PLACEMENT CHECKS
+set moved_old 0
+dict for {inst location} $before {
+  if {[$inst getLocation] ne $location} {
+    incr moved_old
+  }
+}
+if {$moved_old > 0} {
+  error "$moved_old cells of the routed design moved in legalization"
+}
+set faults [file join $reports eco_placement.rpt]
+file delete $faults
+check_placement -verbose -report_file $faults
+if {[file exists $faults] && [file size $faults] > 0} {
+  error "placement faults, see $faults"
+}
+
+# Each new cell must be placed inside the core and clear of every other
+# cell. New cells are sorted by row, so each cell is held only against those
+# in its own rows.
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[ord::get_db] findMaster $tap_cell] getHeight]
+set by_row {}
+dict for {name inst} $new_cells {
+  if {![$inst isPlaced]} {
+    error "new cell $name is not placed"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "new cell $name lies outside the core"
+  }
+  for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+    dict lappend by_row $row [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set overlaps {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+    if {![dict exists $by_row $row]} {
+      continue
+    }
+    foreach entry [dict get $by_row $row] {
+      lassign $entry cell x0 y0 x1 y1
+      if {$cell ne $inst && [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        lappend overlaps "[$cell getName] overlaps [$inst getName]"
+      }
+    }
+  }
+}
+if {[llength $overlaps] > 0} {
+  error "[llength $overlaps] overlaps of new cells: [lindex $overlaps 0]"
+}
+
+# REPORT
+set lines {}
+set farthest 0.0
+dict for {name inst} $new_cells {
+  lassign [dict get $starts $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  set farthest [expr {max($farthest, $distance)}]
+  lappend lines [format "%-40s %-24s (%.2f, %.2f) %.2f um from its start" $name [[$inst getMaster] getName] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $distance]
+}
+set lines [linsert $lines 0 "new cells placed [dict size $new_cells], farthest [format %.2f $farthest] um from its start" \
+  "cells of the routed design moved 0"]
+set handle [open [file join $reports eco_place.rpt] w]
+puts $handle [join $lines "\n"]
+close $handle
+puts [join [lrange $lines 0 1] "\n"]
+# NETS TO ROUTE
+# The netlist stage's touched nets that repair left, and every net on a new
+# cell, which takes in the nets that repair buffered.
+set handle [open [file join $out_dir eco_nets.txt]]
+set route_nets {}
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set route_nets $name 1
+  }
+}
+close $handle
+dict for {name inst} $new_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set route_nets [$net getName] 1
+    }
+  }
+}
+set handle [open [file join $out_dir eco_nets_placed.txt] w]
+puts $handle [join [lsort [dict keys $route_nets]] "\n"]
+close $handle
+set handle [open [file join $out_dir eco_cells_placed.txt] w]
+puts $handle [join [lsort [dict keys $new_cells]] "\n"]
+close $handle
+puts "nets to route: [dict size $route_nets]"
+
+global_connect
+check_supplies
+
+save_stage 14_eco_place
