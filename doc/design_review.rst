@@ -120,25 +120,25 @@ The findings of the second round showed that resends and restart beats
 brought more hangs and lost marks than they removed (E12 to E17), so the
 fixes of the first round that rested on them were replaced by the third
 plan's rules. The last column names the ECO bench's runs (verification plan)
-or unit-bench cases. A run marked planned does not exist yet.
+or the release 1.1 unit-bench cases of the RTL patch.
 
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | id  | failing case                             | severity | fix                                      | covered by                    |
 +=====+==========================================+==========+==========================================+===============================+
-| E1  | A link reset after the last Gram group   | high     | Every wait for a neighbour has a wait    | ECO bench, wait-limit test    |
-|     | had left lost it, no later packet came,  |          | limit; at the limit the node gives up    | (planned)                     |
+| E1  | A link reset after the last Gram group   | high     | Every wait for a neighbour has a wait    | ``wait_limit``                |
+|     | had left lost it, no later packet came,  |          | limit; at the limit the node gives up    |                               |
 |     | and the chain hung.                      |          | that stream for the slot, marked.        |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E2  | A group sent alone with the mark, then   | high     | No node resends by itself; a marked Gram | ``case:cut_middle``           |
-|     | lost and resent from stored sums, lost   |          | packet carries the mark on every beat,   | (planned)                     |
+|     | lost and resent from stored sums, lost   |          | packet carries the mark on every beat,   |                               |
 |     | the mark.                                |          | and the tail flags any marked beat that  |                               |
 |     |                                          |          | it sums.                                 |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E3  | A restart beat held in a receive FIFO    | high     | No restart beats. Stale packets are      | ``case:reset_downstream``     |
-|     | until the next slot flagged that slot.   |          | dropped by slot number.                  | (planned)                     |
+|     | until the next slot flagged that slot.   |          | dropped by slot number.                  |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E4  | With the slot number tied, an upstream   | high     | A slot number out of sequence raises     | ECO bench, ``ahb`` and a      |
-|     | reset before its first Gram packet       |          | FRAMING, and the node marks every beat   | slot-number case (planned)    |
+| E4  | With the slot number tied, an upstream   | high     | A slot number out of sequence raises     | unit bench core (slot runs)   |
+|     | reset before its first Gram packet       |          | FRAMING, and the node marks every beat   |                               |
 |     | paired two slots, unmarked.              |          | of that slot.                            |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E5  | A core reset of 8 slots or more, or a    | high     | A running slot count modulo 16; nodes    | specification                 |
@@ -149,78 +149,78 @@ or unit-bench cases. A run marked planned does not exist yet.
 |     | could wait on each other.                |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E7  | The inverse resend window missed beats   | high     | No resends; a cut inverse not sent again | ``case:cut_head_inverse``     |
-|     | and could resend a half-written group.   |          | within the retry window is flagged.      | (planned)                     |
+|     | and could resend a half-written group.   |          | within the retry window is flagged.      |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E8  | After a restart, the neighbours kept     | medium   | Stale packets are dropped by slot        | ``case:reset_solve``          |
-|     | sending into the restarted node and      |          | number once the node starts its next     | (planned)                     |
+|     | sending into the restarted node and      |          | number once the node starts its next     |                               |
 |     | stalled.                                 |          | slot; the stall is bounded by that.      |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E9  | An AHB reset and then a core reset bring | medium   | The AHB reset leaves the committed copy  | ECO bench, ``resets``         |
-|     | the node back with the reset values (a   |          | valid for reloads; the front end waits   | (planned)                     |
+| E9  | An AHB reset and then a core reset bring | medium   | The AHB reset leaves the committed copy  | unit bench infra (registers)  |
+|     | the node back with the reset values (a   |          | valid for reloads; the front end waits   |                               |
 |     | head as a middle node, wrong GROUPS),    |          | for the reload after a core reset.       |                               |
 |     | and partials were added unmarked or the  |          |                                          |                               |
 |     | chain hung.                              |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E10 | The interface specification lacked the   | medium   | Added, with WAIT_LIMIT; the ID reads     | ECO bench, ``ahb`` (planned)  |
+| E10 | The interface specification lacked the   | medium   | Added, with WAIT_LIMIT; the ID reads     | ``ahb``                       |
 |     | slot number, the new events and an ID    |          | 0x4C44_5111.                             |                               |
 |     | that tells the releases apart.           |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E11 | Wording: seven lanes for three.          | low      | Corrected.                               | specification                 |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E12 | Packets in flight reached the receiver   | high     | No requests; a retry is the next packet  | ``case:cut_tail``,            |
-|     | before its resend request reached the    |          | of the group, within the retry window.   | ``case:cut_middle`` (planned) |
+| E12 | Packets in flight reached the receiver   | high     | No requests; a retry is the next packet  | ``case:cut_tail``             |
+|     | before its resend request reached the    |          | of the group, within the retry window.   |                               |
 |     | sender, so every requested group was     |          |                                          |                               |
 |     | lost.                                    |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E13 | Abort beats set the mark of a group that | high     | Abort beats and dropped beats set no     | ``case:cut_middle``           |
-|     | was recovered exactly.                   |          | mark or flag.                            | (planned)                     |
+|     | was recovered exactly.                   |          | mark or flag.                            |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E14 | A node that came back in a later slot    | high     | Stale packets dropped by slot number;    | ECO bench, wait-limit test    |
-|     | than its upstream expected dropped the   |          | the upstream gives up at the wait limit. | (planned)                     |
+| E14 | A node that came back in a later slot    | high     | Stale packets dropped by slot number;    | ``wait_limit``                |
+|     | than its upstream expected dropped the   |          | the upstream gives up at the wait limit. |                               |
 |     | upstream's packets, and both waited.     |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E15 | A restart beat's valid bit, cleared by   | high     | No restart beats.                        | specification                 |
 |     | link resets, made the restart do nothing |          |                                          |                               |
 |     | and the chain hang.                      |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E16 | A restart beat lost in a link reset was  | high     | No restart beats; the wait limit ends    | ECO bench, wait-limit test    |
-|     | never replaced.                          |          | every wait.                              | (planned)                     |
+| E16 | A restart beat lost in a link reset was  | high     | No restart beats; the wait limit ends    | ``wait_limit``                |
+|     | never replaced.                          |          | every wait.                              |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E17 | An inverse resent from a Gram bank that  | high     | No resends.                              | specification                 |
 |     | already held the next slot's sums went   |          |                                          |                               |
 |     | out unflagged.                           |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E18 | A downstream core reset between slots    | medium   | Kept: the beats are lost with the        | ECO bench, ``resets``         |
-|     | lost the next slot's beats in its        |          | receive FIFO and their groups are sent   | (planned)                     |
+| E18 | A downstream core reset between slots    | medium   | Kept: the beats are lost with the        | ``own_resets``                |
+|     | lost the next slot's beats in its        |          | receive FIFO and their groups are sent   |                               |
 |     | receive FIFO.                            |          | alone and flagged. Stated.               |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E19 | Tones lost in a link reset were not      | medium   | Stated: tones are sent alone with the    | ECO bench, ``resets``         |
-|     | resent, and the FIFO's behaviour during  |          | mark, and the transmit FIFO refuses core | (planned)                     |
+| E19 | Tones lost in a link reset were not      | medium   | Stated: tones are sent alone with the    | ``own_resets``                |
+|     | resent, and the FIFO's behaviour during  |          | mark, and the transmit FIFO refuses core |                               |
 |     | its link reset was unstated.             |          | writes during its link reset.            |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E20 | The wait limit fired falsely in the slot | high     | The inverse counter starts only when the | ECO bench, wait-limit test    |
-|     | after a reset, because the inverse wait  |          | node's own Gram step has ended, counters | (planned)                     |
+| E20 | The wait limit fired falsely in the slot | high     | The inverse counter starts only when the | ``wait_limit``                |
+|     | after a reset, because the inverse wait  |          | node's own Gram step has ended, counters |                               |
 |     | began before the node's Gram step ended, |          | stop while the node's output is held,    |                               |
 |     | and delays chain up.                     |          | and the limit's reset value is 2^21.     |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E21 | A retry after a framing break was        | high     | A well-formed beat 0 in an open packet   | ECO bench, ``deep`` (planned) |
+| E21 | A retry after a framing break was        | high     | A well-formed beat 0 in an open packet   | unit bench chain (restarts)   |
 |     | dropped with the break.                  |          | cuts it and starts a new packet.         |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E22 | The late slot mark case: the chain adder | medium   | The chain adder starts as in release     | specification                 |
 |     | could miss an edge-triggered slot start. |          | 1.0, on a level condition.               |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E23 | The resume count had no rules for a cut  | medium   | It never decreases, counts held writes,  | unit bench, chain (planned)   |
+| E23 | The resume count had no rules for a cut  | medium   | It never decreases, counts held writes,  | unit bench chain (retry cases)|
 |     | of the retry, held writes and clearing.  |          | and is cleared when the group is         |                               |
 |     |                                          |          | settled or a slot starts.                |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E24 | A cut of the slot's last group without a | medium   | A retry window of 4,096 cycles after a   | ``case:cut_tail`` (planned)   |
+| E24 | A cut of the slot's last group without a | medium   | A retry window of 4,096 cycles after a   | unit bench chain (window)     |
 |     | retry waited for the whole wait limit.   |          | cut.                                     |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E25 | "Taken" was undefined for counters and   | medium   | Defined as consumed, used or dropped.    | specification                 |
 |     | for the slot of data tones.              |          |                                          |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
-| E26 | Idle nodes dropped inverses of their own | medium   | Idle: packets of a slot not later than   | ECO bench, wait-limit test    |
-|     | next slot.                               |          | the last one run are dropped, others     | (planned)                     |
+| E26 | Idle nodes dropped inverses of their own | medium   | Idle: packets of a slot not later than   | unit bench chain (first slot) |
+|     | next slot.                               |          | the last one run are dropped, others     |                               |
 |     |                                          |          | wait.                                    |                               |
 +-----+------------------------------------------+----------+------------------------------------------+-------------------------------+
 | E27 | A marked Gram or data beat whose data is | low      | Not changed: the output stays marked and | specification                 |

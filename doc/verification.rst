@@ -327,6 +327,113 @@ put in: a refusal toggle on the slow side that never returns to 0
 stuck at 1 (``head_single``), and a Gram reader that never leaves its flush
 after a cut packet (``deep``, which then stops on its time limit).
 
+Release 1.1 bench
+-----------------
+
+Release 1.1's bench is a patch (``eco/bench.patch``) that the Makefile
+applies with the RTL patch to a copy of the checkout (``make eco-tree``),
+where every case is written again in release 1.1 formats. It keeps every
+check of the runs above, in release 1.1 formats: slot numbers run on, modulo
+16, across cases and copies, and inverses are offered by slot and group. The
+``resets`` run also accepts a marked tone beat as either the sum or the local
+partial alone, and an unmarked one only as the sum. Its twelve runs take
+about 16 s after a build of about 4 minutes.
+
++------------------------------------+------------------------------------------------------+
+| run                                | adds for release 1.1                                 |
++====================================+======================================================+
+| ``workload``                       | as above                                             |
++------------------------------------+------------------------------------------------------+
+| ``slow,deep``                      | ``deep``'s cuts and whole packets are retries        |
++------------------------------------+------------------------------------------------------+
+| ``switch``                         | as above                                             |
++------------------------------------+------------------------------------------------------+
+| ``resets,own_resets``              | each reset of the node alone in mid-traffic, with an |
+|                                    | access in the first cycle after it: ``rst_up_n`` and |
+|                                    | ``rst_dn_n`` in the Gram step and in the inverse     |
+|                                    | return, ``rst_core_n`` and ``rst_ahb_n`` in the Gram |
+|                                    | step; the next slot exact, EVENTS each slot          |
++------------------------------------+------------------------------------------------------+
+| ``head_single``                    | as above                                             |
++------------------------------------+------------------------------------------------------+
+| ``singular,rounding,ahb``          | ID, WAIT_LIMIT (reset 21, clamped to 10 to 24,       |
+|                                    | through COMMIT), ERROR from 0x034, EVENTS bits 8 and |
+|                                    | 9                                                    |
++------------------------------------+------------------------------------------------------+
+| ``backpressure``                   | as above                                             |
++------------------------------------+------------------------------------------------------+
+| ``switch,backpressure +seed=2``,   | other clock phases                                   |
+| ``resets,own_resets +seed=3``      |                                                      |
++------------------------------------+------------------------------------------------------+
+| ``cuts``                           | the four cut cases of the model                      |
++------------------------------------+------------------------------------------------------+
+| ``chain_resets``                   | the six reset cases of the model                     |
++------------------------------------+------------------------------------------------------+
+| ``wait_limit``                     | each of the three waits given up at the limit        |
+|                                    | (between 2^n and 2^n + 200 cycles, 400 for the       |
+|                                    | inverses), an uncommitted limit that must not fire,  |
+|                                    | and the next slot exact                              |
++------------------------------------+------------------------------------------------------+
+
+Every run that is not meant to reach the wait limit ends with EVENTS bit 8
+clear. A comma list runs every test from its own reset, also after a failure,
+and prints ``CASE <name> PASS`` or ``FAIL`` before the final line.
+
+``make eco-cases`` runs each of the model's ten cases in a run of its own, on
+the patched RTL and on release 1.0's RTL with only the bench patch applied.
+Every case must pass on the first and fail on the second. With the patches of
+commit 45a4189 it gave:
+
++--------------------+----------+----------------------------------------------------------------------+
+| case               | 1.1      | first failure on release 1.0 after the WAIT_LIMIT write              |
++====================+==========+======================================================================+
+| cut_tail           | pass     | ``up_tx`` beat 0: the inverse differs (the retried group summed      |
+|                    |          | twice), and the header is empty                                      |
++--------------------+----------+----------------------------------------------------------------------+
+| cut_middle         | pass     | ``dn_tx`` beat 72: group 1's repeated copy summed and sent as group  |
+|                    |          | 2                                                                    |
++--------------------+----------+----------------------------------------------------------------------+
+| cut_head_inverse   | pass     | ``dn_tx`` beat 0: no slot or group number in the header              |
++--------------------+----------+----------------------------------------------------------------------+
+| cut_middle_inverse | pass     | ``up_tx`` beat 36: the repeated inverse 1 passed on as group 2       |
++--------------------+----------+----------------------------------------------------------------------+
+| reset_gram         | pass     | ``dn_tx`` beat 36: the upstream's next slot taken as group 1 of the  |
+|                    |          | slot, summed, unmarked                                               |
++--------------------+----------+----------------------------------------------------------------------+
+| reset_tail_gram    | pass     | ``up_tx`` beat 0: no header, then the second slot never completes    |
++--------------------+----------+----------------------------------------------------------------------+
+| reset_downstream   | pass     | the second slot never completes: no wait limit, the missing inverses |
+|                    |          | hold the node                                                        |
++--------------------+----------+----------------------------------------------------------------------+
+| reset_solve        | pass     | none: only the write to WAIT_LIMIT, which release 1.0 answers with   |
+|                    |          | ERROR                                                                |
++--------------------+----------+----------------------------------------------------------------------+
+| reset_return       | pass     | as reset_solve                                                       |
++--------------------+----------+----------------------------------------------------------------------+
+| reset_data         | pass     | as reset_solve                                                       |
++--------------------+----------+----------------------------------------------------------------------+
+
+Every case fails on release 1.0, but three of them only on the register
+write. At the node under test, release 1.0 already sends every tone alone
+with the mark when the upstream's next slot arrives after a reset in the
+solve, the inverse return or the data step, and its adder passes the
+upstream's header through, because the local lane is zero. The defect of
+those reset points lies in the reset node itself, which takes the stale
+inverses of the lost slot as its next slot's; ``own_reset_solve`` and
+``own_reset_return`` (below) show it.
+
+Points the specification leaves open, and how the bench treats them:
+
+- After a Gram step given up at the wait limit, the upstream tones of the
+  slot may still be waited for or given up too, so a marked tone is taken as
+  either the sum or the local partial.
+- The wait limit has no stated tolerance. The bench allows 200 cycles (400
+  for the inverses, which include the filter).
+- FRAMING after a core reset, for held packets dropped at the next slot, and
+  after a link reset is not stated case by case, so it is left open there.
+- A WAIT_LIMIT write is clamped in its field, [4:0]; only values 0 to 31 and
+  all ones were written.
+
 Not checked at the ports
 ------------------------
 

@@ -1,0 +1,111 @@
+Runs 26 to 30: the release 1.1 ECO
+==================================
+
+The ECO carries release 1.1's RTL into release 1.0's routed database (run 25's
+layout, rebuilt byte for byte by ``make layout-gds``). Synthesis of the
+patched copy gives a new netlist. The change list compares it with release
+1.0's synthesized netlist endpoint by endpoint: each register input, macro
+input, clock-gate enable and output port is hashed over its fan-in cone down
+to register outputs, ports and macro outputs, keyed by name, and endpoints
+whose hash differs are simulated on 4,096 drawn patterns, because synthesis
+redraws the gate mapping of unchanged logic too (16,602 endpoints differ in
+structure, 13,977 of them are equal in simulation). The cones of the changed
+endpoints are then built into the database with new names, the cells left
+without a load are swept, and the new registers are clocked from the nearest
+leaf of their clock. Stages 13 to 17 place, route, repair and fill, and the
+GDS is merged as the release's is.
+
+Run 26: the stage on a test change
+----------------------------------
+
+A three-line change (one chain-adder register's next state, one register
+added to the equalized output and one taken out) went through every stage at
+3 threads. 3 endpoints changed, 14 gates and one register were added and 9
+gates and one register swept. The sign-off command's frozen check, on a
+configuration of its own with the removed cells and the added register as
+exceptions, passed 7 of 7 items: 292 cells added (275 of them hold buffers
+of the repair on extracted wires), 10 removed, none resized or moved, 647
+nets rerouted. Its equivalence check passed 6 of 6. The first try had failed
+equivalence, because the routed repair had rebuilt two nets under their old
+names with other logic; the change list now simulates the routed netlist
+itself.
+
+Run 27: the release 1.1 patch, new cells at their start places
+---------------------------------------------------------------
+
+With an earlier version of the RTL patch, the change list held 2,620
+changed endpoints, 10,898 gates and 245 registers to add, and 9,598 cells
+to sweep (the chain adder, the Gram bank's write selects, which synthesis
+merges with the adder's outputs, and parts of the MAC array's and the
+solver's input logic). Each new cell started at the centroid of its placed
+neighbours and was legalized with every old cell locked.
+
+::
+
+    [INFO GRT-0752] Incremental routing of 20321 nets left an overflow of 59388.
+    [WARNING GRT-1288] Incremental routing left 25181 tracks of overflow ...
+    up to 157% near (120.8, 144.8) um.
+    detailed route: 69105, 55012, 54622, 45731, 40729, 35325, 39116 violations
+
+We stopped the detailed route at its seventh pass. A full global route of the
+same placement, every wire taken out, still left 8,513 tracks over the
+reserve, 135% of capacity at (103.7, 134.5) um, against 70 tracks for
+release 1.0. The cause is the placement: the new logic is larger than the
+logic it replaces and its start places cluster at the Gram bank's and chain
+adder's logic.
+
+Run 28: new cells spread by global placement
+--------------------------------------------
+
+Stage 14 now spreads the new cells by global placement (routability driven,
+from their start places, at the flow's density of 0.62) with every old cell
+held in place. The incremental global route left 6,143 tracks before its
+own reroute, and the detailed route ended with no violation after 34
+minutes. Timing before the repair on extracted wires was far off:
+
+::
+
+    scene            setup ps    setup TNS    hold ps     hold TNS
+    func_fast_ss      -3054.6   -4005111.4       23.9          0.0
+    func_fast_ff      -1266.1    -803664.0      -20.7        -41.0
+
+with 8,134 pins over their slew and capacitance limits. The new cones come
+from synthesis without the buffers that the flow's repairs gave release
+1.0, and the spreading carried some cells up to 216 um. The routed repair
+reached -1,638 ps after 15 rounds and was stopped.
+
+Run 29: repair before routing
+-----------------------------
+
+Stage 14 now repairs slew, capacitance and setup on placement estimates
+after the spreading, as stages 6 and 8 do, with the old cells kept from
+resizing. Setup at SS went from -2,541 ps to -71.5 ps (1,283 buffers added,
+9,295 new cells resized). The global route then read -178.9 ps of setup and
+-71.8 ps of hold at FF. Stage 15 now stops before the detailed route when
+setup at global route is worse than -100 ps, which it did here; this
+decided the next fix, a repair on global routes as stage 9 does. Runs 27 to
+29 used an RTL patch older than the one committed; their figures judge the
+stages, not the release.
+
+Run 30: the committed patches
+-----------------------------
+
+The committed RTL patch gives 88,146 cells in synthesis (1.0: 87,000), 2,625
+changed endpoints, 11,270 gates and 272 registers to add, 1 register and
+9,630 cells to sweep, and 4 port buffers for ``fe_tuser[5:2]``, which
+release 1.0 left unread. The targets in the ECO's configuration were set
+from these counts and the trial runs' repairs before this run.
+
++-------------------------------+------------+
+| stage 14 (placement)          | run 30     |
++===============================+============+
+| new cells after repair        | 13,497     |
++-------------------------------+------------+
+| setup at SS before repair     | -3,845 ps  |
++-------------------------------+------------+
+| setup at SS after repair      | -14.0 ps   |
++-------------------------------+------------+
+| hold at FF after repair       | +0.3 ps    |
++-------------------------------+------------+
+| nets to route                 | 22,799     |
++-------------------------------+------------+
