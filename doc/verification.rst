@@ -348,11 +348,13 @@ about 16 s after a build of about 4 minutes.
 +------------------------------------+------------------------------------------------------+
 | ``switch``                         | as above                                             |
 +------------------------------------+------------------------------------------------------+
-| ``resets,own_resets``              | each reset of the node alone in mid-traffic, with an |
-|                                    | access in the first cycle after it: ``rst_up_n`` and |
-|                                    | ``rst_dn_n`` in the Gram step and in the inverse     |
+| ``resets,own_resets,``             | each reset of the node alone in mid-traffic, with an |
+| ``own_reset_solve,``               | access in the first cycle after it: ``rst_up_n`` and |
+| ``own_reset_return``               | ``rst_dn_n`` in the Gram step and in the inverse     |
 |                                    | return, ``rst_core_n`` and ``rst_ahb_n`` in the Gram |
-|                                    | step; the next slot exact, EVENTS each slot          |
+|                                    | step, ``rst_core_n`` in the solve and in the inverse |
+|                                    | return with the stale inverses still offered; the    |
+|                                    | next slot exact, EVENTS each slot                    |
 +------------------------------------+------------------------------------------------------+
 | ``head_single``                    | as above                                             |
 +------------------------------------+------------------------------------------------------+
@@ -363,7 +365,7 @@ about 16 s after a build of about 4 minutes.
 | ``backpressure``                   | as above                                             |
 +------------------------------------+------------------------------------------------------+
 | ``switch,backpressure +seed=2``,   | other clock phases                                   |
-| ``resets,own_resets +seed=3``      |                                                      |
+| the resets run with ``+seed=3``    |                                                      |
 +------------------------------------+------------------------------------------------------+
 | ``cuts``                           | the four cut cases of the model                      |
 +------------------------------------+------------------------------------------------------+
@@ -419,8 +421,13 @@ with the mark when the upstream's next slot arrives after a reset in the
 solve, the inverse return or the data step, and its adder passes the
 upstream's header through, because the local lane is zero. The defect of
 those reset points lies in the reset node itself, which takes the stale
-inverses of the lost slot as its next slot's; ``own_reset_solve`` and
-``own_reset_return`` (below) show it.
+inverses of the lost slot as its next slot's. ``own_reset_solve`` and
+``own_reset_return`` put the node under test in that place: a core reset
+after its Gram step, with none or part of the slot's inverses returned and
+the rest still offered. On release 1.0 both fail on the stale inverses
+(``up_tx passed on 18 inverse beats of the slot, but only 0 were taken on
+dn_rx before rst_core_n``, then 192 ``dn_tx`` beats of the next slot
+differ); on the patched RTL both pass, on seeds 1 to 45 as well.
 
 Points the specification leaves open, and how the bench treats them:
 
@@ -431,6 +438,10 @@ Points the specification leaves open, and how the bench treats them:
   for the inverses, which include the filter).
 - FRAMING after a core reset, for held packets dropped at the next slot, and
   after a link reset is not stated case by case, so it is left open there.
+- After a core reset in the solve, the node sends nothing more of that slot,
+  and passing on its stale inverses upstream would miss no contribution;
+  the bench holds the node to the specification's rule that they are held
+  and dropped.
 - A WAIT_LIMIT write is clamped in its field, [4:0]; only values 0 to 31 and
   all ones were written.
 
