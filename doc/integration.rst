@@ -525,6 +525,28 @@ session whose budgets differ from the SDC view's.
 The switching test results are the document "Clock switching test
 results".
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of this block that is not yet signed off (README). For
+integration it changes the following, and nothing at the pins:
+
+- The front end must drive the slot number on ``fe_tuser[5:2]`` of the
+  slot-mark beat: a running slot count modulo 16, one more for every slot. A
+  number out of sequence raises FRAMING and marks every beat of that slot,
+  so a tied value marks every slot.
+- Every node of a chain must be of the same release. Software can read the
+  ID register (0x4C44_5111 in release 1.1).
+- ``WAIT_LIMIT`` (0x030) sets the wait for a neighbour, 2^n clk_core cycles
+  (reset 21, 2.1 ms in fast mode). A node that reaches it sends the rest of
+  its slot marked and sets ``EVENTS.WAIT_LIMIT``. Keep n so that the wait
+  stays over one slot in the slower mode of the chain.
+- ``EVENTS.GROUP_INCOMPLETE`` tells that a group's sum or inverse missed a
+  contribution; its tones carry the error mark (``eq_tuser[7]`` at the
+  tail).
+- After an AHB reset, a core reset reloads the last committed
+  configuration, and the front end takes no slot mark before that reload.
+
 Open items
 ----------
 
@@ -549,4 +571,5 @@ The README's status lists these as open:
   gives the reason for each.
 - The functional limits of the specification's section Known limits: a
   Gram packet cut at the tail, an upstream core reset during the Gram step,
-  and a selected clock that stops.
+  and a selected clock that stops. Release 1.1 is planned to remove the
+  first two.
