@@ -96,16 +96,70 @@ changed endpoints, 11,270 gates and 272 registers to add, 1 register and
 release 1.0 left unread. The targets in the ECO's configuration were set
 from these counts and the trial runs' repairs before this run.
 
-+-------------------------------+------------+
-| stage 14 (placement)          | run 30     |
-+===============================+============+
-| new cells after repair        | 13,497     |
-+-------------------------------+------------+
-| setup at SS before repair     | -3,845 ps  |
-+-------------------------------+------------+
-| setup at SS after repair      | -14.0 ps   |
-+-------------------------------+------------+
-| hold at FF after repair       | +0.3 ps    |
-+-------------------------------+------------+
-| nets to route                 | 22,799     |
-+-------------------------------+------------+
+Stage 15 now also repairs on global routes before the detailed route, as
+stage 9 does, with the old cells held and kept from resizing.
+
++-----------------------------------------+------------------------+
+| figure, func_fast at SS unless named    | run 30                 |
++=========================================+========================+
+| new cells after the repair on placement | 13,497                 |
++-----------------------------------------+------------------------+
+| setup on placement, before its repair   | -3,845 ps              |
++-----------------------------------------+------------------------+
+| setup on placement, after it            | -14.0 ps               |
++-----------------------------------------+------------------------+
+| nets to route                           | 22,799                 |
++-----------------------------------------+------------------------+
+| setup at global route, before its       | -140.4 ps (hold -36.1  |
+| repair                                  | ps at FF)              |
++-----------------------------------------+------------------------+
+| setup at global route, after it         | +3.3 ps (hold +14.9 ps |
+|                                         | at FF)                 |
++-----------------------------------------+------------------------+
+| detailed route                          | 3,180 violations after |
+|                                         | 28 rounds (43 min)     |
++-----------------------------------------+------------------------+
+
+Timing was met at global route in every mode and corner:
+
+::
+
+    scene            setup ps    setup TNS    hold ps     hold TNS
+    func_fast_ss          3.3          0.0       32.8          0.0
+    func_fast_ff        265.4          0.0       14.9          0.0
+    func_slow_ss        525.7          0.0       32.8          0.0
+    func_slow_ff        779.9          0.0       14.9          0.0
+    shift_ss           3288.9          0.0       32.8          0.0
+    shift_ff           4134.0          0.0       14.9          0.0
+
+The detailed route did not converge. Its count fell from 7,279 to about
+2,000 and stayed there, and it ended its first call with 3,180 violations:
+
+::
+
+    [WARNING DRT-9910] 3180 violations are left after 28 rounds; this call
+    does not close the route.
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0. Cure: more
+    room at the places above: a lower density or more padding, ...
+    detailed route round 2: 9747 violations
+
+Every violation lay in one box of 40 x 40 um, from (80, 120) to (120, 160)
+um (1,062 metal spacing, 786 shorts, 97 same-net), the Gram bank's write
+logic beside the chain adder, where release 1.0 already has its tightest
+routing (pending row global_route_overflow). Rerouting the 1,284 nets that
+the violations named made it worse, and we stopped the run in its third
+round. A full global route of the same placement, every wire taken out,
+leaves 426 tracks over the reserve (release 1.0: 70), 112% at the tightest
+gcell and 1.3% of the die above capacity; spreading the new cells at a
+density of 0.50 in place of 0.62 gave 362 tracks and the same 112%. So the
+spread density alone does not open the box: the old cells and their wires
+there are held, and the ECO puts about 1,900 more cells of logic and 2,200
+repair buffers into it.
+
+Not tried yet, and next: taking out the wires of every net that crosses the
+congested box (found from the global route's congestion report), not only
+of the changed nets, so that the detailed route can move old wires there
+too; failing that, a full route of the signal nets on the held placement,
+which keeps [frozen] placement and clock tree but reroutes every net. The
+ECO's own checks, views and sign-off were not run on run 30, which has no
+routed database.

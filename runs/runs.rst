@@ -102,6 +102,22 @@ placer; utilization is that area over the core.
 |     | release: make signoff| func_slow   | +568.6 | 0     | +14.5  |          |     |                |                          |
 |     | at 23d22b1           | shift       | +3,393 | 0     | +14.5  |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 26  | ECO stages on a test | func_fast   | +28.5  | 0     | +14.7  | n/a      | 0   | 292 cells      | release 1.1 ECO          |
+|     | change of 3 lines    |             |        |       |        |          |     | added          |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 27  | ECO, detailed route  | n/a         | n/a    | n/a   | n/a    | 25,181   | n/a | 11,143 cells   | release 1.1 ECO          |
+|     | stopped              |             |        |       |        | (incr.)  |     | added          |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 28  | ECO, routed, repair  | func_fast   | -1,638 | n/a   | n/a    | 6,143    | 0   | new cells      | release 1.1 ECO          |
+|     | stopped              |             |        |       |        | (incr.)  |     | spread         |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 29  | ECO, global route,   | func_fast   | -178.9 | -10513| -71.8  | n/a      | n/a | repair on      | release 1.1 ECO          |
+|     | stopped by the gate  |             |        |       |        |          |     | placement      |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 30  | ECO, committed       | func_fast   | +3.3   | 0     | +14.9  | 426      | 3180| 13,497 new     | release 1.1 ECO          |
+|     | patches, detailed    |             | (GR)   |       | (GR)   | (full GR)|     | cells          |                          |
+|     | route not converged  |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -114,6 +130,13 @@ own check after fill. The sign-off command's findings on the layouts of
 runs 6, 10, 12, 19, 22, 24 and 25 are in the records of the first sign-off
 run, of the full sign-off runs and of the release sign-off runs. From run 7 on, utilization leaves filler and decap
 cells out.
+
+Runs 26 to 30 are the release 1.1 ECO on run 25's layout (record of the
+release 1.1 ECO): their area column counts the ECO's new cells, the
+overflow of runs 27 and 28 is that of the incremental global route, and the
+figures of runs 29 and 30 marked GR are at global route. Run 26 used a
+three-line test change; runs 27 to 29 an earlier RTL patch than the one
+committed.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run,
 written by the sign-off command itself (``make signoff
