@@ -49,6 +49,56 @@ if {[llength $unguided] > 0} {
 }
 puts "global route: [llength $nets] changed nets, $destroyed wires taken out"
 
+# CONGESTED BOX
+# In run 30 the detailed route did not converge in the box where the
+# incremental global route left its overflow, because the old wires there
+# were held. Every signal net with a pin in that box, grown by a margin, is
+# routed again with the changed nets, so the router can move old wires too.
+set handle [open [file join $reports eco_congestion.rpt]]
+set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $handle]]
+close $handle
+set congestion_margin 5.0               ;# um around the congested gcells
+if {[llength $boxes] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($congestion_margin * $dbu)}]
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach {match a b c d} $boxes {
+    set x0 [expr {min($x0, round($a * $dbu))}]
+    set y0 [expr {min($y0, round($b * $dbu))}]
+    set x1 [expr {max($x1, round($c * $dbu))}]
+    set y1 [expr {max($y1, round($d * $dbu))}]
+  }
+  set x0 [expr {$x0 - $margin}]
+  set y0 [expr {$y0 - $margin}]
+  set x1 [expr {$x1 + $margin}]
+  set y1 [expr {$y1 + $margin}]
+  set crowded {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xCenter] < $x0 || [$box xCenter] > $x1 || [$box yCenter] < $y0 || [$box yCenter] > $y1} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set crowded $net 1
+      }
+    }
+  }
+  global_route -start_incremental
+  set freed [destroy_wires [dict keys $crowded]]
+  global_route -end_incremental -congestion_report_file [file join $reports eco_congestion_box.rpt]
+  foreach net [dict keys $crowded] {
+    lappend nets $net
+  }
+  puts [format "congested box (%.1f, %.1f) - (%.1f, %.1f) um: %d nets with a pin in it, %d wires taken out" \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+    [dict size $crowded] $freed]
+}
+
 # TIMING AT GLOBAL ROUTE
 # The detailed route of 20,000 nets takes over half an hour, so it starts
 # only when the global routes leave setup within what the repair after it
@@ -173,14 +223,19 @@ while 1 {
   puts "routing [llength $again] nets again"
 }
 
+# Every signal net with two pins or more must have wires, the repair's new
+# nets included; nets that the repair took out are gone from the block.
 set unrouted {}
-foreach net $nets {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     lappend unrouted [$net getName]
   }
 }
 if {[llength $unrouted] > 0} {
-  error "[llength $unrouted] changed nets have no wires after detailed route, such as [lindex $unrouted 0]"
+  error "[llength $unrouted] nets have no wires after detailed route, such as [lindex $unrouted 0]"
 }
 
 # ANTENNAS
