@@ -105,6 +105,36 @@ eco-cases:
 	python3 scripts/expect_bench.py build/signoff/eco_cases11/report.json
 	python3 scripts/expect_bench.py build/signoff/eco_cases10/report.json $(foreach case,$(ECO_CASES),--fail case:$(case))
 
+# SWITCHING RESULTS OF THE ECO
+# The switch runs of the patched copy (its RTL and bench), on its RTL, the
+# ECO's synthesized netlist and the ECO's routed netlist, without delays and
+# with SDF delays from the parasitics of the ECO's sign-off run, judged into
+# the ECO's switching results document. Run it after make eco-signoff.
+ECO_SWITCH_DIR  := $(ECO_TREE)/build/switching
+ECO_SWITCH_VIEWS = SWITCH_SYNTH=$(abspath $(ECO_NETLIST)) SWITCH_FINAL=$(abspath $(ECO_LAYOUT_DIR)/$(TOP)_final.v) \
+                   SWITCH_SPEF_DIR=$(abspath $(ECO_SIGNOFF_OUT)/parasitics)
+
+.PHONY: eco-switching
+eco-switching: eco-tree
+	mkdir -p $(ECO_SWITCH_DIR)
+	{ echo "commit $$(git rev-parse --short HEAD)"; \
+	  changed=$$(git status --porcelain -- rtl tb tests/switching eco | awk '{print $$2}' | tr '\n' ' '); \
+	  echo "changed $${changed:-none}"; \
+	  echo "release 1.1 $(ECO_PATCHES)"; \
+	  echo "view rtl 1-$(SWITCH_SEEDS) $(ECO_TREE)/rtl/"; \
+	  echo "view synth 1-$(SWITCH_SEEDS) $(ECO_NETLIST)"; \
+	  echo "view final 1-$(SWITCH_SEEDS) $(ECO_LAYOUT_DIR)/$(TOP)_final.v"; \
+	  echo "view final_ss 1-$(SWITCH_SDF_SEEDS) $(ECO_LAYOUT_DIR)/$(TOP)_final.v $(ECO_SWITCH_DIR)/sdf/final_SS.sdf MAXIMUM"; \
+	  echo "view final_ff 1-$(SWITCH_SDF_SEEDS) $(ECO_LAYOUT_DIR)/$(TOP)_final.v $(ECO_SWITCH_DIR)/sdf/final_FF.sdf MINIMUM"; \
+	} > $(ECO_SWITCH_DIR)/runs.info
+	status=0; \
+	for target in switching-rtl switching-synth switching-final switching-sdf switching-final-ss switching-final-ff; do \
+	  $(MAKE) --no-print-directory -C $(ECO_TREE) $$target $(ECO_SWITCH_VIEWS) || status=1; \
+	done; \
+	python3 scripts/switching_results.py $(ECO_SWITCH_DIR) --design $(ECO_TREE)/design.json \
+	  --out doc/switching_results_eco.rst || status=1; \
+	exit $$status
+
 # ECO SIGN-OFF
 # The ECO's layout from release 1.0's, the project's own checks on it, its
 # hand-off views and their check, and the sign-off command on the ECO's

@@ -1,4 +1,4 @@
-Runs 26 to 30: the release 1.1 ECO
+Runs 26 to 32: the release 1.1 ECO
 ==================================
 
 The ECO carries release 1.1's RTL into release 1.0's routed database (run 25's
@@ -163,3 +163,21 @@ too; failing that, a full route of the signal nets on the held placement,
 which keeps [frozen] placement and clock tree but reroutes every net. The
 ECO's own checks, views and sign-off were not run on run 30, which has no
 routed database.
+
+Run 31: every net in the congested box routed again
+----------------------------------------------------
+
+Stage 15 now reads the incremental global route's congestion report, takes
+the box around its overflowing gcells with a margin of 5 um (here from (64,
+53) to (211, 181) um), and takes out the wires of every signal net with a
+pin in it, old nets too, before the global route ends: 51,779 nets and
+34,363 wires. Placement and the clock tree's wires stay as they are.
+
+Its first try reached 0 violations in the detailed route in about 10
+minutes, where run 30 had stalled at 3,180, with setup at global route of
+-4.9 ps at SS after the repair. The stage then stopped on its own check
+after the route, which counted the nets whose wires it had taken out as
+destroyed; that check now holds every net of the block to be routed
+(commit 40f8ed1). The stage's second try was still in its detailed route
+when the machine was shut down, and its database was lost; run 32 repeats
+it from the committed files.

@@ -300,7 +300,8 @@ def check_pins(layout, report):
 def check_port_buffers(layout, config, report):
     reach = float(config["port_buffer_reach"][0])
     clock_ports = set(config["clock_ports"])
-    pattern = re.compile(r"(input|output)\d+|port_buffer_\d+|scan_out_buffer_\d+")
+    # Port buffers of the flow, and those that an ECO adds for inputs that it reads anew (eco_port_buffer_N)
+    pattern = re.compile(r"(input|output)\d+|(eco_)?port_buffer_\d+|scan_out_buffer_\d+")
     terms_of = {}
     for name, net in layout["nets"].items():
         for instance, pin in net["terms"]:

@@ -20,7 +20,14 @@ def read_models(folder):
             directions = {}
             for declaration in DIRECTION.finditer(match.group(3)):
                 for port in declaration.group(2).split(","):
-                    directions[port.strip()] = declaration.group(1)
+                    # "output reg QN" declares the port QN
+                    words = port.split()
+                    if words and words[0] in ("reg", "wire"):
+                        words = words[1:]
+                    if len(words) != 1:
+                        sys.exit("%s: declaration not understood in module %s: %s"
+                                 % (path, match.group(1), declaration.group(0).strip()))
+                    directions[words[0]] = declaration.group(1)
             models[match.group(1)] = (ports, directions)
     return models
 
