@@ -14,7 +14,7 @@ ECO_PREFIX      ?= eco_
 ECO_NETLIST     := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_SOURCES      = $(ECO_TREE)/rtl/deq_pkg.sv $(filter-out $(ECO_TREE)/rtl/deq_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
 
-.PHONY: eco-synth eco-changes eco-layout eco-check eco-clocks eco-scan-shift eco-changes-fails
+.PHONY: eco-synth eco-changes eco-layout eco-check eco-clocks eco-scan-shift eco-changes-fails eco-picture
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): tools/synth.tcl $(ECO_SOURCES) $(wildcard constraints/*.sdc)
@@ -123,3 +123,9 @@ eco-changes-fails: $(ECO_NETLIST)
 	  laypnr -exit flow/13_eco_netlist.tcl > $(ECO_BAD_DIR)/no_such_net.log 2>&1
 	grep "net no_such_net is not in the database" $(ECO_BAD_DIR)/no_such_net.log
 	test ! -e $(ECO_BAD_DIR)/13_eco_netlist.odb
+
+# The ECO's routed layout, for the README, drawn as release 1.0's.
+eco-picture: $(ECO_LAYOUT_DIR)/final.def
+	$(ECO_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/picture_final.log; exit 1; }
+	convert $(ECO_LAYOUT_DIR)/$(TOP)_final.png -resize 560x560 -colors 64 doc/images/$(TOP)_eco_routed.png
