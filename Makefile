@@ -156,8 +156,11 @@ eco-reset-check:
 eco-scan-enable:
 	$(MAKE) scan-enable-report LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
+# The run of the run records that the committed ECO stages repeat.
+ECO_RUN := run 32, release 1.1 ECO
+
 eco-views:
-	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(ECO_KEEP_FINAL)
+	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_RUN="$(ECO_RUN)" $(ECO_KEEP_FINAL)
 
 eco-views-check:
 	$(MAKE) -j3 views-check LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(ECO_KEEP_FINAL)

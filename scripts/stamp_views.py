@@ -32,6 +32,7 @@ def main():
     parser.add_argument("views")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--run", help="the run of the run records that this layout repeats, with its release")
     args = parser.parse_args()
 
     names = sorted(name for name in os.listdir(args.views) if os.path.splitext(name)[1] in EXPECTED)
@@ -41,6 +42,8 @@ def main():
         return 1
 
     line = "%s, written by make views from commit %s, layout %s" % (MARK, args.commit, args.layout)
+    if args.run:
+        line += ", " + args.run
     rows = []
     for name in names:
         path = os.path.join(args.views, name)
