@@ -193,8 +193,8 @@ $(LAYOUT_VIEWS)/$(TOP).gds: $(LAYOUT_GDS)
 # Each view names the commit and layout that made it; MANIFEST.txt lists
 # them with their checksums.
 views: $(VIEW_FILES) $(LAYOUT_VIEWS)/$(TOP).gds
-	python3 scripts/stamp_views.py $(LAYOUT_VIEWS) --layout $(LAYOUT_DIR) \
-	  --commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints rtl scripts tools || echo -modified)
+	python3 scripts/stamp_views.py $(LAYOUT_VIEWS) --layout $(LAYOUT_DIR) $(if $(VIEW_RUN),--run "$(VIEW_RUN)") \
+	  --commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints rtl scripts tools eco || echo -modified)
 
 # SCENARIOS
 # Setup and hold of every mode at SS, TT and FF on the final database, one
