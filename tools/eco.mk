@@ -14,7 +14,7 @@ ECO_PREFIX      ?= eco_
 ECO_NETLIST     := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_SOURCES      = $(ECO_TREE)/rtl/deq_pkg.sv $(filter-out $(ECO_TREE)/rtl/deq_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
 
-.PHONY: eco-synth eco-changes eco-layout eco-check eco-clocks eco-scan-shift eco-changes-fails eco-picture
+.PHONY: eco-synth eco-changes eco-layout eco-check eco-clocks eco-scan-shift eco-changes-fails eco-picture eco-changes-rare
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): tools/synth.tcl $(ECO_SOURCES) $(wildcard constraints/*.sdc)
@@ -129,3 +129,16 @@ eco-picture: $(ECO_LAYOUT_DIR)/final.def
 	$(ECO_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
 	  > $(ECO_LAYOUT_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/picture_final.log; exit 1; }
 	convert $(ECO_LAYOUT_DIR)/$(TOP)_final.png -resize 560x560 -colors 64 doc/images/$(TOP)_eco_routed.png
+
+# A register input that differs only where a 24-bit input holds one value
+# passes every drawn pattern: the change list must still find it changed,
+# by the SAT proof, and must not reuse the old net for the new logic.
+ECO_RARE := tests/cases/eco_rare_change
+
+eco-changes-rare:
+	mkdir -p $(ECO_BAD_DIR)
+	python3 scripts/eco_cones.py --old $(ECO_RARE)/old.v --new $(ECO_RARE)/new.v --routed $(ECO_RARE)/old.v \
+	  --liberty $(SYNTH_LIBS) --output $(ECO_BAD_DIR)/rare.json --report $(ECO_BAD_DIR)/rare.rpt > /dev/null
+	grep "1 of them equal in 4096 drawn patterns, 1 of those not proved equal by SAT" $(ECO_BAD_DIR)/rare.rpt
+	grep "^  register     r_q\$$_DFF_P_/D <- eco_net_" $(ECO_BAD_DIR)/rare.rpt
+	grep "(0 nets of the new netlist found in the database" $(ECO_BAD_DIR)/rare.rpt
