@@ -33,7 +33,7 @@ unit-test:
 # the scan shift, the equivalence of the placed netlist and the early
 # sign-off of the placed layout in every mode.
 .PHONY: ci ci-function ci-layout
-ci: model-test ci-function eco-function unit-test reset-check reset-check-fails ci-layout
+ci: model-test ci-function eco-function eco-changes-rare unit-test reset-check reset-check-fails ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function

@@ -5,9 +5,12 @@ import collections
 import gzip
 import hashlib
 import json
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 
 class EcoError(Exception):
@@ -509,6 +512,226 @@ class Cones:
         return 0 if net is None else self.simulated(net)
 
 
+# PROOF
+# Equal values on drawn patterns do not make two cones equal: a decode that
+# differs on one address in 2^12 passes 4,096 patterns. Every pair that
+# simulation finds equal is therefore proved equal by SAT, with ABC, on an
+# and-inverter graph of both cones over their shared boundary points. A pair
+# that ABC refutes or leaves undecided counts as different.
+
+def parse_function(text):
+    """A Liberty function as a tree: ("pin", name), ("const", 0 or 1), ("not", x), ("and", x, y), ("or", x, y)."""
+    tokens = [token for token in FUNCTION_TOKENS.findall(text) if not token.isspace()]
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def expression():
+        tree = term()
+        while peek() == "+":
+            take()
+            tree = ("or", tree, term())
+        return tree
+
+    def term():
+        tree = factor()
+        while peek() == "*":
+            take()
+            tree = ("and", tree, factor())
+        return tree
+
+    def factor():
+        token = take() if peek() is not None else None
+        if token == "!":
+            return ("not", factor())
+        if token == "(":
+            tree = expression()
+            if take() != ")":
+                raise EcoError("cannot read the Liberty function %r" % text)
+            return tree
+        if token in ("0", "1"):
+            return ("const", int(token))
+        if token is None or not re.match(r"[A-Za-z_]", token):
+            raise EcoError("cannot read the Liberty function %r" % text)
+        return ("pin", token)
+
+    tree = expression()
+    if position[0] != len(tokens):
+        raise EcoError("cannot read the Liberty function %r" % text)
+    return tree
+
+
+class Aig:
+    """An and-inverter graph with structural hashing; literal 0 is false and 1 true."""
+
+    def __init__(self):
+        self.count = 0
+        self.inputs = {}
+        self.nodes = {}
+        self.table = {}
+
+    def input(self, key):
+        if key not in self.inputs:
+            self.count += 1
+            self.inputs[key] = 2 * self.count
+        return self.inputs[key]
+
+    def conjoin(self, first, second):
+        if first == 0 or second == 0 or first == second ^ 1:
+            return 0
+        if first == 1 or first == second:
+            return second
+        if second == 1:
+            return first
+        pair = (min(first, second), max(first, second))
+        if pair not in self.table:
+            self.count += 1
+            self.nodes[self.count] = pair
+            self.table[pair] = 2 * self.count
+        return self.table[pair]
+
+    def disjoin(self, first, second):
+        return self.conjoin(first ^ 1, second ^ 1) ^ 1
+
+    def differ(self, first, second):
+        return self.disjoin(self.conjoin(first, second ^ 1), self.conjoin(first ^ 1, second))
+
+    def write(self, path, outputs):
+        """Binary AIGER: inputs first, then the and-nodes in the order made, which is topological."""
+        number = {}
+        for literal in self.inputs.values():
+            number[literal >> 1] = len(number) + 1
+        for variable in sorted(self.nodes):
+            number[variable] = len(number) + 1
+
+        def renamed(literal):
+            return literal if literal < 2 else 2 * number[literal >> 1] + (literal & 1)
+
+        def encoded(value):
+            data = bytearray()
+            while value & ~0x7F:
+                data.append((value & 0x7F) | 0x80)
+                value >>= 7
+            data.append(value)
+            return data
+
+        with open(path, "wb") as handle:
+            handle.write(("aig %d %d 0 %d %d\n" % (len(number), len(self.inputs), len(outputs), len(self.nodes))).encode())
+            for literal in outputs:
+                handle.write(("%d\n" % renamed(literal)).encode())
+            for variable in sorted(self.nodes):
+                first, second = sorted((renamed(self.nodes[variable][0]), renamed(self.nodes[variable][1])), reverse=True)
+                result = 2 * number[variable]
+                handle.write(bytes(encoded(result - first)) + bytes(encoded(first - second)))
+
+
+class Prover:
+    """Proves pairs of nets of two netlists equal, over boundary points that both name alike."""
+
+    ABC_SCRIPT = "&r miter.aig; &st; &fraig -x -C 1000; &sat -a -z -v -C 10000; &w rest.aig"
+    SAT_CALLS = re.compile(r"^(Unsat|Sat|Undef)\s+calls\s+(\d+)", re.M)
+
+    def __init__(self, abc="yosys-abc", work=None):
+        self.abc = abc
+        self.work = work
+        self.aig = Aig()
+        self.literals = {}
+        self.trees = {}
+        self.calls = []
+
+    def tree(self, library, master, pin):
+        if (master, pin) not in self.trees:
+            self.trees[(master, pin)] = parse_function(library[master].pins[pin].function)
+        return self.trees[(master, pin)]
+
+    def literal(self, cones, net):
+        """The graph's literal of a net of one netlist, built down to its boundary points."""
+        memo = self.literals.setdefault(id(cones), {})
+        if net is None:
+            return 0
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            point = cones.boundary(current)
+            if point is not None:
+                if point[0] == "tie":
+                    memo[current] = 1 if point[1] == "1" else 0
+                elif point[0] == "open":
+                    memo[current] = 0
+                else:
+                    memo[current] = self.aig.input(point)
+                stack.pop()
+                continue
+            name, pin = cones.graph.driver[current]
+            master, pins = cones.graph.netlist.cells[name]
+            cell = cones.graph.library[master]
+            waiting = [pins[input_pin] for input_pin in cell.inputs()
+                       if input_pin in pins and pins[input_pin] not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            values = {input_pin: memo[pins[input_pin]] if input_pin in pins else 0 for input_pin in cell.inputs()}
+            memo[current] = self.build(self.tree(cones.graph.library, master, pin), values)
+            stack.pop()
+        return memo[net]
+
+    def build(self, tree, values):
+        kind = tree[0]
+        if kind == "pin":
+            if tree[1] not in values:
+                raise EcoError("a Liberty function names %s, which is no input pin" % tree[1])
+            return values[tree[1]]
+        if kind == "const":
+            return tree[1]
+        if kind == "not":
+            return self.build(tree[1], values) ^ 1
+        first, second = self.build(tree[1], values), self.build(tree[2], values)
+        return self.aig.conjoin(first, second) if kind == "and" else self.aig.disjoin(first, second)
+
+    def prove(self, pairs):
+        """For each (cones, net, cones, net), True where the two nets are proved equal."""
+        if not pairs:
+            return []
+        outputs = [self.aig.differ(self.literal(first, first_net), self.literal(second, second_net))
+                   for first, first_net, second, second_net in pairs]
+        folder = tempfile.mkdtemp(prefix="eco_proof_", dir=self.work)
+        self.aig.write(os.path.join(folder, "miter.aig"), outputs)
+        try:
+            run = subprocess.run([self.abc, "-c", self.ABC_SCRIPT], cwd=folder, capture_output=True, text=True,
+                                 timeout=3600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise EcoError("ABC did not run on %s: %s" % (folder, error))
+        with open(os.path.join(folder, "abc.log"), "w") as handle:
+            handle.write(run.stdout + run.stderr)
+        rest = os.path.join(folder, "rest.aig")
+        if run.returncode != 0 or not os.path.exists(rest):
+            raise EcoError("ABC failed on %s (exit %d), see abc.log there" % (folder, run.returncode))
+        with open(rest, "rb") as handle:
+            header = handle.readline().split()
+            if len(header) < 6 or header[0] != b"aig" or int(header[3]) != 0 or int(header[4]) != len(outputs):
+                raise EcoError("%s: %d outputs expected, header %r" % (rest, len(outputs), header))
+            left = [int(handle.readline()) for _ in outputs]
+        # The SAT solver's tally splits what sweeping left into refuted pairs and undecided ones
+        tally = {kind: int(count) for kind, count in self.SAT_CALLS.findall(run.stdout)}
+        if set(tally) != {"Unsat", "Sat", "Undef"}:
+            raise EcoError("ABC's SAT statistics are missing from %s/abc.log" % folder)
+        if tally["Sat"] + tally["Undef"] != len(left) - left.count(0):
+            raise EcoError("%s: %d pairs left unproved, but the SAT solver counts %d refuted and %d undecided"
+                           % (folder, len(left) - left.count(0), tally["Sat"], tally["Undef"]))
+        self.calls.append({"outputs": len(outputs), "proved": left.count(0), "refuted": tally["Sat"],
+                           "undecided": tally["Undef"]})
+        return [literal == 0 for literal in left]
+
+
+
 def family(master):
     """A master's function family: drive strength and threshold flavour taken off."""
     return re.sub(r"x[0-9p]+[a-z]*_.*$", "", master)
@@ -520,9 +743,12 @@ PORT_BUFFER = re.compile(r"^(input|output)[0-9]+$|^port_buffer_|^scan_out_buffer
 
 
 class Plan:
-    def __init__(self, old, new, routed, prefix):
+    def __init__(self, old, new, routed, prefix, prover):
         self.old, self.new, self.routed = old, new, routed
         self.prefix = prefix
+        self.prover = prover
+        self.proved_reuse = {}
+        self.reused_by_proof = 0
         self.nets = []
         self.cells = []
         self.copied = {}
@@ -642,10 +868,35 @@ class Plan:
         if self.values.get(planned) != self.new.value_of(net):
             raise EcoError("the planned logic for %s differs from the new netlist in simulation" % where)
 
+    def prepare(self, roots):
+        """Proves, for every net that resolve may meet below the roots and that no routed net matches by
+        structure, the routed net that simulation finds equal; only a proved one is reused."""
+        seen = set()
+        stack = [net for net in roots if net is not None]
+        pairs = []
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if self.new.boundary(net) is not None or self.by_hash.get(self.new.of(net)):
+                continue
+            name, pin = self.new.graph.driver[net]
+            master, pins = self.new.graph.netlist.cells[name]
+            stack.extend(pins[input_pin] for input_pin in self.new.graph.library[master].inputs() if input_pin in pins)
+            candidates = sorted(self.by_value.get(self.new.simulated(net), []), key=self.rank)
+            if candidates:
+                pairs.append((self.new, net, self.routed, candidates[0]))
+        for (_, net, _, candidate), equal in zip(pairs, self.prover.prove(pairs)):
+            if equal:
+                self.proved_reuse[net] = candidate
+
     def reusable(self, net):
-        """A net of the routed database that computes the same, by structure or else by simulation."""
-        candidates = sorted(self.by_hash.get(self.new.of(net), []), key=self.rank) or \
-            sorted(self.by_value.get(self.new.simulated(net), []), key=self.rank)
+        """A net of the routed database that computes the same, by structure or else by a proof."""
+        candidates = sorted(self.by_hash.get(self.new.of(net), []), key=self.rank)
+        if not candidates and net in self.proved_reuse:
+            candidates = [self.proved_reuse[net]]
+            self.reused_by_proof += 1
         if candidates:
             self.values[self.routed.netlist.database_name(candidates[0])] = self.routed.value[candidates[0]]
             return self.routed.netlist.database_name(candidates[0])
@@ -736,7 +987,7 @@ def estimate_removed(routed, endpoint_pins, removed_registers):
 
 # MAIN
 
-def compare(old, new, limit):
+def compare(old, new, limit, prover):
     """Changed, added and removed endpoints, and the register pairing."""
     old_points = old.endpoints()
     new_points = new.endpoints()
@@ -758,12 +1009,13 @@ def compare(old, new, limit):
         raise EcoError("clock gates or macros differ: %s" % ", ".join(sorted(others_old ^ others_new)[:5]))
 
     # Synthesis draws the cells anew after any change of the text, so a cone
-    # whose structure differs is compared by simulation before it counts as
-    # changed. Equal values on every drawn pattern are taken as equal logic,
-    # which the equivalence check of the finished layout then proves.
+    # whose structure differs is compared by simulation first, and a cone
+    # that simulation finds equal is then proved equal by SAT; one that is
+    # not proved counts as changed.
     changed = []
     counts = collections.Counter()
     structure = 0
+    simulated_equal = []
     for point, old_net in sorted(old_points.items()):
         kind, key, pin = point
         if key in removed or point not in new_points:
@@ -773,10 +1025,17 @@ def compare(old, new, limit):
             continue
         structure += 1
         if old.value_of(old_net) != new.value_of(new_points[point]):
-            if kind == "clock":
-                raise EcoError("the clock of %s/%s changed, which a functional ECO does not mend" % (key, pin))
             changed.append(point)
+        else:
+            simulated_equal.append(point)
+    proved = prover.prove([(old, old_points[point], new, new_points[point]) for point in simulated_equal])
+    unproved = [point for point, equal in zip(simulated_equal, proved) if not equal]
+    changed = sorted(changed + unproved)
+    for kind, key, pin in changed:
+        if kind == "clock":
+            raise EcoError("the clock of %s/%s changed, which a functional ECO does not mend" % (key, pin))
     return {"changed": changed, "counts": counts, "added": added, "removed": removed, "structure": structure,
+            "simulated_equal": len(simulated_equal), "unproved": len(unproved),
             "renamed": renamed, "replaced": replaced, "kept": len(kept)}
 
 
@@ -846,12 +1105,22 @@ def main(argv=None):
         if prefixed:
             raise EcoError("the routed database already holds cells named %s*, such as %s" % (args.prefix, prefixed[0]))
 
-        result = compare(old, new, args.register_limit)
-        plan = Plan(old, new, routed, args.prefix)
+        prover = Prover(work=os.path.dirname(os.path.abspath(args.report)))
+        result = compare(old, new, args.register_limit, prover)
+        plan = Plan(old, new, routed, args.prefix, prover)
         for key in result["added"]:
             name = new.by_key[key]
             plan.added_registers[key] = {"name": new.graph.netlist.database_name(name), "master":
                                          new.graph.netlist.cells[name][0], "source": name, "pins": {}}
+
+        roots = []
+        for kind, key, pin in result["changed"]:
+            roots.append(new.graph.netlist.find(key) if kind == "port" else
+                         new.graph.netlist.cells[new.by_key[key]][1].get(pin))
+        for key in result["added"]:
+            roots.extend(new.graph.netlist.cells[new.by_key[key]][1].values())
+        plan.prepare(roots)
+        result["proofs"] = prover.calls
 
         endpoints = []
         endpoint_pins = []
@@ -941,10 +1210,15 @@ def write_report(args, old, new, result, plan, endpoints, registers_added, regis
              % (result["kept"], len(result["renamed"]), len(result["added"]), len(result["removed"]),
                 len(result["replaced"])),
              "endpoints       %s" % ", ".join("%d %s" % (count, kind) for kind, count in sorted(result["counts"].items())),
-             "structure       %d endpoints differ in structure, %d of them equal in %d drawn patterns"
-             % (result["structure"], result["structure"] - len(endpoints), PATTERNS),
+             "structure       %d endpoints differ in structure, %d of them equal in %d drawn patterns, "
+             "%d of those not proved equal by SAT"
+             % (result["structure"], result["simulated_equal"], PATTERNS, result["unproved"]),
              "changed         %d endpoints" % len(endpoints),
-             "cells to add    %d (%d nets of the new netlist found in the database)" % (len(plan.cells), plan.reused),
+             "proofs          %s" % "; ".join("%d pairs: %d proved equal, %d refuted, %d undecided"
+                                              % (call["outputs"], call["proved"], call["refuted"], call["undecided"])
+                                              for call in result["proofs"]),
+             "cells to add    %d (%d nets of the new netlist found in the database, %d of them by a proof)"
+             % (len(plan.cells), plan.reused, plan.reused_by_proof),
              "cells to remove about %d, registers included" % len(swept),
              ""]
     lines.append("CHANGED ENDPOINTS")

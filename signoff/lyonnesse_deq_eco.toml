@@ -19,20 +19,24 @@ gds = "$layout/final.gds"
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch replaces the logic of 2,625 changed endpoints (swept gates removed, new registers clocked from the tree's leaves); the rest of the layout stays as release 1.0 left it"
+reason = "the patch replaces the logic of 2,871 changed endpoints (swept gates removed, new registers clocked from the tree's leaves); the rest of the layout stays as release 1.0 left it"
 
-# Targets from the patch's size, set before the ECO run (runs/012_eco.rst):
-# its change list adds 11,270 gates, 272 registers and 4 port buffers and
-# sweeps about 9,600 cells on 2,625 changed endpoints. The trial runs on an
-# earlier patch added about 2,000 buffers in the repairs before routing and
-# took out about 200 new ones, touching 22,400 nets.
+# Targets from the patch's size, set before the ECO run (runs/012_eco.rst,
+# run 33): its change list, with every cone that simulation found equal
+# proved by SAT, adds 12,801 gates, 272 registers and 4 port buffers and
+# sweeps about 18,100 cells on 2,871 changed endpoints. Run 32, on a list
+# that took simulation for proof, added 3,442 cells beyond its list in the
+# repairs and removed 65% of its sweep estimate; the same shares give about
+# 16,500 cells added and 11,700 removed, and the goals leave 10% on top.
+# Nets rerouted keeps the bound set before run 30, whose trial runs touched
+# 22,400 nets.
 [[goal]]
 figure = "cells_added"
-max = 15000
+max = 18000
 
 [[goal]]
 figure = "cells_removed"
-max = 10200
+max = 12900
 
 [[goal]]
 figure = "cells_moved"
