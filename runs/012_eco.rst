@@ -1,19 +1,22 @@
-Runs 26 to 32: the release 1.1 ECO
+Runs 26 to 33: the release 1.1 ECO
 ==================================
 
 The ECO carries release 1.1's RTL into release 1.0's routed database (run 25's
-layout, rebuilt byte for byte by ``make layout-gds``). Synthesis of the
-patched copy gives a new netlist. The change list compares it with release
-1.0's synthesized netlist endpoint by endpoint: each register input, macro
-input, clock-gate enable and output port is hashed over its fan-in cone down
-to register outputs, ports and macro outputs, keyed by name, and endpoints
-whose hash differs are simulated on 4,096 drawn patterns, because synthesis
-redraws the gate mapping of unchanged logic too (16,602 endpoints differ in
-structure, 13,977 of them are equal in simulation). The cones of the changed
-endpoints are then built into the database with new names, the cells left
-without a load are swept, and the new registers are clocked from the nearest
-leaf of their clock. Stages 13 to 17 place, route, repair and fill, and the
-GDS is merged as the release's is.
+layout, rebuilt by ``make layout-gds``). Synthesis of the patched copy gives
+a new netlist. The change list compares it with release 1.0's synthesized
+netlist endpoint by endpoint: each register input, macro input, clock-gate
+enable and output port is hashed over its fan-in cone down to register
+outputs, ports and macro outputs, keyed by name. Synthesis redraws the gate
+mapping of unchanged logic too, so endpoints whose hash differs are
+simulated on 4,096 drawn patterns, and from run 33 on every pair that
+simulation finds equal is also proved equal by SAT (ABC on an and-inverter
+graph of both cones); a pair that is not proved counts as changed. Up to run
+32 equal simulation was taken as equal logic, which was wrong (run 32). The
+cones of the changed endpoints are then built into the database with new
+names, reusing a routed net only where it has the same structure or (from
+run 33 on) is proved equal, the cells left without a load are swept, and the
+new registers are clocked from the nearest leaf of their clock. Stages 13 to
+17 place, route, repair and fill, and the GDS is merged as the release's is.
 
 Run 26: the stage on a test change
 ----------------------------------
@@ -181,3 +184,93 @@ destroyed; that check now holds every net of the block to be routed
 (commit 40f8ed1). The stage's second try was still in its detailed route
 when the machine was shut down, and its database was lost; run 32 repeats
 it from the committed files.
+
+Run 32: the ECO routed, and its change list wrong
+-------------------------------------------------
+
+The committed stages at commit 40f8ed1, from a layout of release 1.0 built
+anew by ``make layout-gds`` (6 minutes 39 seconds), at 8 threads: change list
+40 s, stage 13 3 s, 14 108 s, 15 440 s, 16 74 s, 17 54 s, 12 minutes in all.
+Placement and its repair gave the same 13,497 new cells and -14.0 ps at SS as
+run 30. Stage 15 took the wires out of every signal net in the box from (64,
+53) to (211, 181) um, repaired on global routes to -4.9 ps setup at SS and
++15.0 ps hold at FF, and the detailed route went from 18,177 violations to 0
+in 8 iterations, with 0 antenna violations. On extracted wires (stage 16):
+
+::
+
+    scene            setup ps    setup TNS    hold ps     hold TNS
+    func_fast_ss         21.4          0.0       34.1          0.0
+    func_fast_ff        283.4          0.0       12.7          0.0
+    func_slow_ss        533.0          0.0       34.1          0.0
+    func_slow_ff        783.5          0.0       12.7          0.0
+    shift_ss           3345.6          0.0       34.1          0.0
+    shift_ff           4153.8          0.0       12.7          0.0
+
+and the repair on extracted wires found nothing to mend. The project's own
+checks on this layout: clock insertion and skew pass in every mode and
+corner (clk_core 337 ps at most at SS, skew 67 ps), the four-state reset
+check, the scan-enable report and the views and their check pass. The
+floorplan check failed on three rules: utilization 56.5% against 56%, port
+buffers (its name pattern did not know the ECO's ``eco_port_buffer_N``; the
+check now does) and the scan shift, whose cell-model writer stopped on the
+plain LVT and SLVT flops that the ECO adds (``output reg QN``; now read). The
+scan shift then passed on all 16 chains. A trial of the repair with area
+recovery (``repair_routed_timing -recover``) on the new cells gave back 0.1%
+of the area and undid its own round, so the utilization miss stands: the ECO
+adds 1,548 um2 of cells and removes 1,054 um2 (net +494 um2, of which 79 um2
+are the new registers), and release 1.0 left 0.4 points (216 um2) below the
+limit.
+
+The sign-off command on this layout passed lock, placement, size, grid,
+structure, design, crossings, frozen (7 of 7), lvs, coverage, macros,
+electrical (19 of 19), parasitics, slack (72 of 72) and corners in its first
+21 minutes. It was stopped before its equivalence and gate-level checks had
+ended, because the switch runs had shown the routed netlist wrong: all 16
+seeds passed on the patched RTL and on the ECO's synthesized netlist, and all
+16 failed on the routed netlist at the first write of ``WAIT_LIMIT``
+(``ERROR response to a write of 00000014 at 030``).
+
+The cause is the change list. The AHB slave's error flag
+(``u_regs.error_first``) decodes the highest mapped word, which release 1.1
+moves from 0x02C to 0x030; the old and new cones differ only on that address
+with a valid word transfer, which no drawn pattern hit, so simulation took
+them as equal and the endpoint kept release 1.0's logic. The same held for
+the reuse of routed nets by simulated value. A register-paired equivalence run
+of the two synthesized netlists found 2,740 differing points and left 12,454
+undecided in its 10 minutes, so it could not serve as the list. A SAT proof
+of exactly the pairs that simulation found equal (ABC, sweeping then SAT on
+one miter) decides them all in seconds: 246 of the 14,111 simulated-equal
+endpoints and 996 of the 4,567 nets that the plan reused by value differ,
+and none is left undecided. The change list now proves every such pair, and
+``make eco-changes-rare`` (in CI) holds it to a case that differs on one
+input value in 2^24, which the list without proof passed as unchanged.
+
+Run 33: the proved change list, at the release's spreading density
+------------------------------------------------------------------
+
+The change list with proofs (commit 8d0b5d1) gave 2,871 changed endpoints,
+12,801 cells to add (4,816 nets found in the database, 2,315 of them by a
+proof) and 272 registers; stage 13 swept 12,186 cells and touched 21,876
+nets. The ECO's goals were set from this list before the run (its
+configuration gives the reasoning): at most 18,000 cells added and 12,900
+removed, none moved, 26,000 nets rerouted.
+
+Placement and its repair placed 14,867 new cells, with setup at +20.3 ps at
+SS and hold at -63.5 ps at FF before the hold repair at global route. The
+congested box was (66.8, 58.8) to (210.2, 181.1) um, 46,353 nets with a pin in
+it and 28,707 wires taken out. After the repair on global routes, setup was
++4.1 ps at SS and hold +11.8 ps at FF. The detailed route did not converge:
+18,246 violations at its start, 1,090 after 39 iterations of its first call
+(DRT-9910), and about 1,070 well into the second call on the nets that they
+named, when we stopped it. All of them lay in the same 40 x 40 um box as in
+run 30, (80, 120) to (120, 160) um: 580 metal spacing, 320 shorts and 59
+same-net, on M2 to M7. Release 1.0 fills that box to 59% (941 um2 of cells);
+after this placement it held 985 um2 (62%): 575 um2 of old cells and 411 um2
+of new ones, 3,501 cells. Run 32, whose list was smaller, had converged
+there.
+
+The spreading of the new cells aims at the release's density of 0.62,
+which lets them fill a box that the old cells already hold at 59% up to
+62%. The next runs spread them at lower densities (0.55 and 0.50), from the
+same stage 13, to move new cells out of that box.
