@@ -133,11 +133,11 @@ foreach inst $pinned {
 }
 # Each new cell keeps one free site on either side when it is legalized. In
 # run 33 the new cells packed the Gram bank's write logic, which the old
-# cells there already fill to 36% of its area, and the detailed route did
-# not converge in that 40 x 40 um box; spreading at a lower density (0.55,
-# 0.50) left the box as full and the route as stuck. With the padding, the
-# box's overflow at global route fell from 2,862 to 1,465 tracks and the
-# detailed route closed in its first call (run 34).
+# cells there already fill to 36% of its area, to 62%, and the detailed route
+# did not converge in that 40 x 40 um box (about 1,000 violations); spreading
+# at a lower density (0.55, 0.50) left the box as full and its first call at
+# 3,989 and 3,708. With the padding the box holds as much, spaced along the
+# rows, and the detailed route closed in its first call (run 34).
 set_placement_padding -instances [dict values $new_cells] -left 1 -right 1
 detailed_placement
 

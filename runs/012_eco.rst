@@ -271,6 +271,63 @@ of new ones, 3,501 cells. Run 32, whose list was smaller, had converged
 there.
 
 The spreading of the new cells aims at the release's density of 0.62,
-which lets them fill a box that the old cells already hold at 59% up to
-62%. The next runs spread them at lower densities (0.55 and 0.50), from the
-same stage 13, to move new cells out of that box.
+which let them fill a box that the old cells already hold at 36% up to 62%.
+Two trials from the same stage 13, at 4 threads, spread them at densities
+of 0.55 and 0.50: the box held as much as before (993 um2), and their
+detailed routes ended their first calls with 3,989 and 3,708 violations
+and were near 200 in later calls when we stopped them, once run 34 had
+closed.
+
+Run 34: one free site beside each new cell
+------------------------------------------
+
+The same stage 13 as run 33, and in stage 14 each new cell keeps one free
+site on either side when the new cells are legalized
+(``set_placement_padding``), at the release's density of 0.62 and at 4
+threads (commit 145f8d3; ``make eco-layout`` repeats it). The padding does
+not empty the box (985 um2 of cells in it, as in run 33) but spaces the new
+cells along their rows, which gives the router the room it lacked. Stage
+times: 14 125 s, 15 311 s, 16 106 s, 17 66 s.
+
++-----------------------------------------+------------------------+
+| figure                                  | run 34                 |
++=========================================+========================+
+| new cells after placement and repair    | 14,885 (244 taken out) |
++-----------------------------------------+------------------------+
+| setup on placement, after its repair    | +8.0 ps at SS          |
++-----------------------------------------+------------------------+
+| nets to route                           | 23,710                 |
++-----------------------------------------+------------------------+
+| congested box, nets and wires taken out | (61.1, 58.3) to (212.5,|
+|                                         | 181.1) um: 50,620 nets,|
+|                                         | 31,896 wires           |
++-----------------------------------------+------------------------+
+| global route over the reserve, after    | 2,052 tracks on 1,867  |
+| the box's reroute (run 33: 2,571)       | gcell edges, none over |
+|                                         | full capacity          |
++-----------------------------------------+------------------------+
+| setup and hold at global route, after   | +15.2 ps at SS, +15.0  |
+| its repair                              | ps at FF               |
++-----------------------------------------+------------------------+
+| detailed route                          | 17,076 violations at   |
+|                                         | the start, 0 after 12  |
+|                                         | iterations of its first|
+|                                         | call; 0 antenna        |
++-----------------------------------------+------------------------+
+
+On extracted wires after the repair stage:
+
+::
+
+    scene            setup ps    setup TNS    hold ps     hold TNS
+    func_fast_ss         19.4          0.0       31.0          0.0
+    func_fast_ff        283.0          0.0       14.0          0.0
+    func_slow_ss        533.2          0.0       30.5          0.0
+    func_slow_ff        782.2          0.0       14.0          0.0
+    shift_ss           3313.7          0.0       30.6          0.0
+    shift_ff           4142.6          0.0       14.0          0.0
+
+A second build of the ECO from the committed files into another folder
+(``make eco-layout ECO_LAYOUT_DIR=build/eco/repro``, from the change list
+on) gave the same change list, scan chain record and DEF of every stage,
+and the same final DEF and netlist, line for line apart from their headers.

@@ -118,6 +118,21 @@ placer; utilization is that area over the core.
 |     | patches, detailed    |             | (GR)   |       | (GR)   | (full GR)|     | cells          |                          |
 |     | route not converged  |             |        |       |        |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 31  | ECO, box rerouted,   | func_fast   | -4.9   | n/a   | n/a    | n/a      | 0   | 13,497 new     | release 1.1 ECO          |
+|     | lost in a shutdown   |             | (GR)   |       |        |          |     | cells          |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 32  | ECO, routed; change  | func_fast   | +21.4  | 0     | +12.7  | n/a      | 0   | 30,554, 56.5%  | release 1.1 ECO          |
+|     | list missed 246      | func_slow   | +533.0 | 0     | +12.7  |          |     |                |                          |
+|     | endpoints            | shift       | +3,346 | 0     | +12.7  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 33  | ECO, proved change   | func_fast   | +4.1   | 0     | +11.8  | 2,571    | 1090| 14,867 new     | release 1.1 ECO          |
+|     | list, detailed route |             | (GR)   |       | (GR)   | (incr.)  |     | cells          |                          |
+|     | not converged        |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 34  | ECO, new cells       | func_fast   | +19.4  | 0     | +14.0  | 2,052    | 0   | 30,461, 56.4%  | release 1.1 ECO          |
+|     | padded, routed       | func_slow   | +533.2 | 0     | +14.0  | (incr.)  |     |                |                          |
+|     |                      | shift       | +3,314 | 0     | +14.0  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -131,12 +146,14 @@ runs 6, 10, 12, 19, 22, 24 and 25 are in the records of the first sign-off
 run, of the full sign-off runs and of the release sign-off runs. From run 7 on, utilization leaves filler and decap
 cells out.
 
-Runs 26 to 30 are the release 1.1 ECO on run 25's layout (record of the
-release 1.1 ECO): their area column counts the ECO's new cells, the
-overflow of runs 27 and 28 is that of the incremental global route, and the
-figures of runs 29 and 30 marked GR are at global route. Run 26 used a
-three-line test change; runs 27 to 29 an earlier RTL patch than the one
-committed.
+Runs 26 to 34 are the release 1.1 ECO on run 25's layout (record of the
+release 1.1 ECO): their area column counts the ECO's new cells or gives
+the floorplan check's cell area and utilization, the overflow of runs 27,
+28, 33 and 34 is that of the incremental global route (for runs 33 and 34
+after the congested box is routed again), and the figures marked GR are at
+global route. Run 26 used a three-line test change; runs 27 to 29 an
+earlier RTL patch than the one committed. Run 32's layout is routed but
+wrong: its change list took 246 changed endpoints for unchanged.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run,
 written by the sign-off command itself (``make signoff
