@@ -30,13 +30,16 @@ STEADY = re.compile(r"^SWITCH STEADY high_ns=%s low_ns=%s out_high_ns=%s out_low
 
 # Bench failures that a run with delays is expected to show: the bench tells the source of a
 # clk_core_out edge by its time equal to a source edge, which only holds without delays, and
-# checks phases against 498 ps, which the records judge against 500 ps instead.
+# checks phases against 498 ps, which the records judge against 500 ps instead. Release 1.1's
+# bench ends a run of one test with "1 of 1 tests failed" and "switch: 1 tests failed" in place of
+# release 1.0's count of failed checks; the failures themselves are read line by line as before.
 TIMED_BENCH_FAILS = re.compile(
     r"^BENCH FAIL: (switch at [0-9.]+ ns: .*: \d+ clk_core_out edges not from clk_(fast|slow)"
     r"|switch at [0-9.]+ ns: no clk_core_out edge from the (fast|slow) clock within 40 slow cycles of the switch"
     r"|clk_core_out at [0-9.]+ ns: (high|low) phase of [0-9.]+ ns"
-    r"|switch with \d+ failed checks)$")
-TIMED_ERROR = re.compile(r"^ERROR: tb/lyonnesse_deq_tb.sv:\d+: switch: \d+ failed checks$|^ +Time: \d+ +Scope: ")
+    r"|switch with \d+ failed checks|1 of 1 tests failed)$")
+TIMED_ERROR = re.compile(r"^ERROR: tb/lyonnesse_deq_tb.sv:\d+: switch: (\d+ failed checks|1 tests failed)$"
+                         r"|^ +Time: \d+ +Scope: ")
 BENCH_LINES_SHOWN = 40
 TRAFFIC = re.compile(
     r"^SWITCH TRAFFIC (\d+) eq=(\d+) dn_tx=(\d+) up_tx=(\d+) mismatched=(\d+) missing=(\d+) slots=(\d+)$")
