@@ -1035,15 +1035,20 @@ Release 1.1 adds this state to the units, in clk_core.
 Known limits
 ------------
 
-The design does not recover from these cases:
+Release 1.1 does not recover from this case:
+
+- A selected clock that stops. The mux decides in the running source's clock
+  and cannot switch away from a stopped one. Only ``rst_core_n`` recovers.
+
+Release 1.0 has that limit too, and two more, which release 1.1 (section
+Chain recovery) removes:
 
 - A Gram packet cut at the tail. The beats written back before the cut
   already hold sums, so the retried group adds the upstream group to them a
   second time.
 - An upstream core reset during the Gram step. Gram packets carry no group
   number, so the chain cannot realign its groups.
-- A selected clock that stops. The mux decides in the running source's clock
-  and cannot switch away from a stopped one. Only ``rst_core_n`` recovers.
 
-Release 1.1 (section Chain recovery) is planned to remove the first two
-limits. They stay listed until its cases pass on the ECO's netlist.
+Each of the ten cases of these two limits passes on release 1.1's RTL and on
+the routed netlist of its ECO (run 34), and fails on release 1.0
+(verification plan, section Release 1.1 bench).

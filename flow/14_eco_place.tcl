@@ -248,6 +248,125 @@ if {[llength $overlaps] > 0} {
   error "[llength $overlaps] overlaps of new cells: [lindex $overlaps 0]"
 }
 
+# CLOCK LEAVES
+# Stage 13 gives each new register the clock leaf of the nearest old register
+# of its unit, at the register's start place. Placement then moves new cells
+# far (run 34: up to 203 um), and the long leaf wires broke the clock slew
+# limit (156 ps at TT, 252 clock pins over 60 ps). Each new register now
+# takes the leaf, among those of its clock root and phase, whose buffer is
+# nearest to it, with at most four new registers a leaf. The leaves that a
+# register leaves or joins are routed again.
+proc clock_root {net} {
+  set parity 0
+  while 1 {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [list [$net getName] $parity]
+    }
+    if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+      set parity [expr {1 - $parity}]
+    }
+    set next ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set next [$term getNet]
+      }
+    }
+    if {$next eq ""} {
+      return [list [$net getName] $parity]
+    }
+    set net $next
+  }
+}
+proc leaf_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+proc clock_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isClocked] || [[$term getMTerm] getName] eq "CLK"} {
+      return $term
+    }
+  }
+  return ""
+}
+set added_registers {}
+foreach entry [dict get $change registers_added] {
+  dict set added_registers [dict get $entry name] 1
+}
+# Leaves: nets driven by a clock buffer that clock an old register.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[dict exists $added_registers [$inst getName]]} {
+    continue
+  }
+  set term [clock_term $inst]
+  if {$term eq "" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set net [$term getNet]
+  set driver [leaf_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]] || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set box [$driver getBBox]
+  dict set leaves [$net getName] [list $net [clock_root $net] [$box xCenter] [$box yCenter] 0]
+}
+set rehooked 0
+set clock_nets {}
+set worst_leaf 0.0
+foreach name [lsort [dict keys $added_registers]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "added register $name is not in the database"
+  }
+  set term [clock_term $inst]
+  if {$term eq "" || [$term getNet] eq "NULL"} {
+    error "added register $name has no clock net"
+  }
+  set current [$term getNet]
+  set root [clock_root $current]
+  set box [$inst getBBox]
+  set best ""
+  set best_distance 0
+  dict for {leaf entry} $leaves {
+    lassign $entry net leaf_root x y count
+    if {$leaf_root ne $root || $count >= 4} {
+      continue
+    }
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf of root [lindex $root 0] has room for added register $name"
+  }
+  set entry [dict get $leaves $best]
+  dict set leaves $best [lreplace $entry 4 4 [expr {[lindex $entry 4] + 1}]]
+  set worst_leaf [expr {max($worst_leaf, double($best_distance) / [$block getDbUnitsPerMicron])}]
+  set target [lindex $entry 0]
+  if {$target ne $current} {
+    dict set clock_nets [$current getName] 1
+    dict set clock_nets [$target getName] 1
+    $term disconnect
+    $term connect $target
+    incr rehooked
+  }
+}
+puts [format "clock leaves: %d of %d new registers moved to a nearer leaf, farthest leaf buffer %.1f um away" \
+  $rehooked [dict size $added_registers] $worst_leaf]
+
 # REPORT
 set lines {}
 set farthest 0.0
@@ -283,6 +402,9 @@ dict for {name inst} $new_cells {
       dict set route_nets [$net getName] 1
     }
   }
+}
+foreach name [dict keys $clock_nets] {
+  dict set route_nets $name 1
 }
 set handle [open [file join $out_dir eco_nets_placed.txt] w]
 puts $handle [join [lsort [dict keys $route_nets]] "\n"]
