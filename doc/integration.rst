@@ -528,8 +528,15 @@ results".
 Release 1.1
 -----------
 
-Release 1.1 is an ECO of this block that is not yet signed off (README). For
-integration it changes the following, and nothing at the pins:
+Release 1.1 is an ECO of this block on release 1.0's routed database (run
+35, README section Release 1.1, which gives its sign-off state). Its views
+come from ``make eco-views`` into ``build/eco/layout/views/``, in the same
+set and form as release 1.0's and stamped with commit, layout and run; the
+view check passes on them. Pins, outline, pin order and the macros' places
+are those of release 1.0, so a top floorplanned with release 1.0's LEF
+takes release 1.1's without change, but its timing views, netlist, SPEF and
+GDS differ. For integration it changes the following, and nothing at the
+pins:
 
 - The front end must drive the slot number on ``fe_tuser[5:2]`` of the
   slot-mark beat: a running slot count modulo 16, one more for every slot. A
@@ -569,7 +576,7 @@ The README's status lists these as open:
   beat, so the receivers must read them only with ``tvalid``.
 - Four mutants survive the sign-off mutant check of run 25; the verification plan
   gives the reason for each.
-- The functional limits of the specification's section Known limits: a
-  Gram packet cut at the tail, an upstream core reset during the Gram step,
-  and a selected clock that stops. Release 1.1 is planned to remove the
+- The functional limits of the specification's section Known limits: in
+  release 1.0 a Gram packet cut at the tail, an upstream core reset during
+  the Gram step, and a selected clock that stops; release 1.1 removes the
   first two.

@@ -331,3 +331,32 @@ A second build of the ECO from the committed files into another folder
 (``make eco-layout ECO_LAYOUT_DIR=build/eco/repro``, from the change list
 on) gave the same change list, scan chain record and DEF of every stage,
 and the same final DEF and netlist, line for line apart from their headers.
+
+The project's own checks on run 34's layout: clock insertion and skew pass
+in every mode and corner (clk_core at most 340.7 ps and 70.2 ps of skew at
+SS, 228.6 and 60.7 ps at FF; clk_core_out 6.7 ps before the mean core
+arrival), the scan shift (16 chains; the stage's scan chain record had not
+been carried into the trial folder and was copied from stage 13's output),
+the four-state reset check on the patched RTL, the scan-enable tree (270 ps
+of slew at SS against 320), the port buffers, and the views and their check
+(worst 5.8 ps between the views and flat timing). The floorplan check fails
+utilization only: 56.4% against 56%.
+
+The sign-off command on run 34 (``make eco-signoff``, 41 minutes at 8 jobs)
+ended SIGNOFF FAIL with 26 checks passed, among them frozen (7 of 7),
+equiv, rtl, gatesim (24 of 24) and slack (72 of 72: setup +30.7 ps, hold
++12.1 ps), and three failed:
+
+::
+
+    FAIL  clocks   slew/func_fast/TT: 155.67 ps (at most 60),
+                   u_chain_adder.solver_group[3]$_SDFFE_PP0P_/CLK; 252 of 19217 pins over
+    FAIL  mutants  all: 83.333 % (at least 85), 25 of 30 caught
+    FAIL  goals    nets_rerouted: 53958 (at most 26000)
+
+The clock slew comes from the new registers' clock pins: stage 13 hooks each
+to the leaf of the nearest old register of its unit at its start place, and
+placement then moved new cells up to 203 um, so some leaf wires ran far.
+Stage 14 now gives each new register, after placement, the leaf of the same
+root and phase whose buffer is nearest (run 35). The goal and the mutant
+score stand in ``signoff/pending`` with their causes.
