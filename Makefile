@@ -28,8 +28,8 @@ unit-test:
 
 # CONTINUOUS INTEGRATION
 # Function (lock, design description, bench, coverage, mutants), the release
-# 1.1 ECO's lock, design and bench checks on its patched copy, and the
-# four-state reset check, then the flow through placement with its checks,
+# 1.1 ECO's lock, design and bench checks on its patched copy, its change
+# list on a case that drawn patterns miss, and the four-state reset check, then the flow through placement with its checks,
 # the scan shift, the equivalence of the placed netlist and the early
 # sign-off of the placed layout in every mode.
 .PHONY: ci ci-function ci-layout

@@ -1050,5 +1050,5 @@ Chain recovery) removes:
   number, so the chain cannot realign its groups.
 
 Each of the ten cases of these two limits passes on release 1.1's RTL and on
-the routed netlist of its ECO (run 34), and fails on release 1.0
+the routed netlist of its ECO (runs 34 and 35), and fails on release 1.0
 (verification plan, section Release 1.1 bench).

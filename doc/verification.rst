@@ -387,7 +387,7 @@ Every case must pass on the first and fail on the second. With the patches of
 commit 45a4189 it gave the table below; run again with the committed patches
 at commit cc62ff3, it gave the same verdicts (ten passes on release 1.1, ten
 failures on release 1.0, each first failing at the write to ``WAIT_LIMIT``,
-which release 1.0 answers with ERROR). On the ECO's routed netlist (run 34)
+which release 1.0 answers with ERROR). On the ECO's routed netlist (runs 34 and 35)
 the sign-off command's gate-level check runs ``cuts`` and ``chain_resets``,
 which hold all ten cases, with the other ten runs, on the ECO's synthesized
 and routed netlists from three random starts and from all ones: 24 of 24

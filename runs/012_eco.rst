@@ -1,4 +1,4 @@
-Runs 26 to 33: the release 1.1 ECO
+Runs 26 to 35: the release 1.1 ECO
 ==================================
 
 The ECO carries release 1.1's RTL into release 1.0's routed database (run 25's
@@ -360,3 +360,89 @@ placement then moved new cells up to 203 um, so some leaf wires ran far.
 Stage 14 now gives each new register, after placement, the leaf of the same
 root and phase whose buffer is nearest (run 35). The goal and the mutant
 score stand in ``signoff/pending`` with their causes.
+
+Run 35: new registers on the nearest leaf
+-----------------------------------------
+
+The same change list and stage 13 as runs 33 and 34; stage 14 now moves each
+new register, after placement, to the clock leaf of its root and phase whose
+buffer is nearest to it, at most four new registers a leaf: 258 of the 272
+moved, the farthest leaf buffer 63.1 um from its register (commit f078ebf;
+stage times 14 136 s, 15 350 s, 16 95 s, 17 68 s). The congested box was
+(65.7, 58.3) to (210.8, 180.6) um, 47,633 nets and 29,704 wires taken out;
+setup at global route after its repair +18.3 ps at SS and hold +14.9 ps at
+FF; the detailed route closed in its first call, with 0 antenna violations.
+On extracted wires after the repair stage: setup +29.0 ps at SS (func_fast),
++546.7 ps (func_slow) and +3,370.0 ps (shift), hold +34.1 ps at SS and
++10.9 ps at FF in every mode.
+
+The project's own checks (``make eco-signoff``): clock insertion and skew
+pass in every mode and corner (clk_core at most 304.7 ps with 73.0 ps of
+skew at SS, 203.2 and 61.1 ps at FF; clk_up, clk_dn and hclk at most 204.9
+ps and 11.9 ps; clk_core_out 6.1 ps before the mean core arrival at SS and
+5.3 ps at FF), the scan shift through 16 chains, the four-state reset check
+on the patched RTL (16 of 16 control outputs known), the scan-enable tree
+(260 ps of slew at SS against 320), the views and their check (0 of 1,644
+port checks a functional mode and corner beyond 10 ps, worst 5.8 ps). The
+floorplan check passes every rule but utilization: 56.3% against 56%
+(30,445 um2), with 6.1% SLVT cells.
+
+The sign-off command (41 minutes at 8 jobs) ended SIGNOFF OPEN: 27 checks
+passed and two failed that stand in ``signoff/pending``, the goal of nets
+rerouted (52,782 against 26,000) and the mutant score (25 of 30, 83.3%,
+against 85%); antenna, rebuilt, levels, faults and record had nothing to
+judge (record wrote the ECO's first figures). The frozen check passed every
+kept item with 16,091 cells added, 12,187 removed, none resized or moved.
+The clock slew at TT is 52.4 ps (limit 60; release 1.0 47.1 ps).
+Equivalence with the resynthesized patched RTL (equiv) and with the patched
+sources (rtl) passed, and every bench run passed on the synthesized and
+routed netlists from three random starts and from all ones (gatesim, 24 of
+24), ``cuts`` and ``chain_resets`` among them.
+
+Worst paths, from the sign-off command's slack check, against release 1.0's
+run of the same day on run 25's layout:
+
+::
+
+    release 1.0, setup func_fast SS  +36.5 ps  u_core.u_mac_array.g_column[2].u_cmac.b_im[1] to product_ri[19]
+    release 1.1, setup func_fast SS  +36.7 ps  the same path
+    release 1.0, hold FF             +12.2 ps  u_gram_bank.g_bank[0].write_data[31] to the Gram macro's wd_in[31]
+    release 1.1, hold FF             +11.9 ps  ahb_hwdata[25] to u_regs.fields[38]
+
++-------------------------------+-------------------+-------------------+
+| figure (sign-off command      | release 1.0       | release 1.1 ECO   |
+| unless named)                 | (run 25's layout) | (run 35)          |
++===============================+===================+===================+
+| setup SS: func_fast,          | +36.5, +585.4,    | +36.7, +567.2,    |
+| func_slow, shift (ps)         | +3,406.5          | +3,396.5          |
++-------------------------------+-------------------+-------------------+
+| setup FF: func_fast,          | +319.8, +806.7,   | +298.0, +799.2,   |
+| func_slow, shift (ps)         | +4,187.9          | +4,180.4          |
++-------------------------------+-------------------+-------------------+
+| hold SS, TT, FF, every mode   | +33.7, +22.5,     | +33.7, +22.5,     |
+| (ps)                          | +12.2             | +11.9             |
++-------------------------------+-------------------+-------------------+
+| clock slew at TT (ps)         | 47.1              | 52.4              |
++-------------------------------+-------------------+-------------------+
+| cell area (um2), synthesized  | 14,769.9, 86,980  | 15,154.7, 88,126  |
+| cells                         |                   |                   |
++-------------------------------+-------------------+-------------------+
+| utilization (floorplan check) | 55.6%             | 56.3%             |
++-------------------------------+-------------------+-------------------+
+| wire length (um)              | 1,024,510         | 1,121,382         |
++-------------------------------+-------------------+-------------------+
+| power at TT on the workload   | 83.3 mW           | 84.0 mW           |
+| (estimate)                    |                   |                   |
++-------------------------------+-------------------+-------------------+
+| clk_core insertion and skew   | 298.5, 32.4 ps    | 304.7, 73.0 ps    |
+| at SS (clock script)          |                   |                   |
++-------------------------------+-------------------+-------------------+
+| mutants caught (all, control) | 27 of 30, 20 of   | 25 of 30, 19 of   |
+|                               | 20                | 20                |
++-------------------------------+-------------------+-------------------+
+| verdict                       | SIGNOFF PASS      | SIGNOFF OPEN      |
++-------------------------------+-------------------+-------------------+
+
+Release 1.0's figures in the table are from the sign-off command's run of
+this session on the layout that ``make layout-gds`` rebuilt (identical to run
+25's figures and verdict); its clock-script figures are run 25's.

@@ -133,6 +133,11 @@ placer; utilization is that area over the core.
 |     | padded, routed       | func_slow   | +533.2 | 0     | +14.0  | (incr.)  |     |                |                          |
 |     |                      | shift       | +3,314 | 0     | +14.0  |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 35  | ECO, new registers   | func_fast   | +29.0  | 0     | +10.9  | 2,567    | 0   | 30,445, 56.3%  | release 1.1 ECO          |
+|     | on nearest leaves,   | func_slow   | +546.7 | 0     | +10.9  | (incr.)  |     |                |                          |
+|     | the release 1.1      | shift       | +3,370 | 0     | +10.9  |          |     |                |                          |
+|     | layout               |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -146,10 +151,10 @@ runs 6, 10, 12, 19, 22, 24 and 25 are in the records of the first sign-off
 run, of the full sign-off runs and of the release sign-off runs. From run 7 on, utilization leaves filler and decap
 cells out.
 
-Runs 26 to 34 are the release 1.1 ECO on run 25's layout (record of the
+Runs 26 to 35 are the release 1.1 ECO on run 25's layout (record of the
 release 1.1 ECO): their area column counts the ECO's new cells or gives
 the floorplan check's cell area and utilization, the overflow of runs 27,
-28, 33 and 34 is that of the incremental global route (for runs 33 and 34
+28 and 33 to 35 is that of the incremental global route (for runs 33 to 35
 after the congested box is routed again), and the figures marked GR are at
 global route. Run 26 used a three-line test change; runs 27 to 29 an
 earlier RTL patch than the one committed. Run 32's layout is routed but
