@@ -1,4 +1,4 @@
-Runs 26 to 35: the release 1.1 ECO
+Runs 26 to 39: the release 1.1 ECO
 ==================================
 
 The ECO carries release 1.1's RTL into release 1.0's routed database (run 25's
@@ -446,3 +446,46 @@ run of the same day on run 25's layout:
 Release 1.0's figures in the table are from the sign-off command's run of
 this session on the layout that ``make layout-gds`` rebuilt (identical to run
 25's figures and verdict); its clock-script figures are run 25's.
+
+Runs 36 to 39: fewer nets routed again
+--------------------------------------
+
+Run 35 routes again every signal net with a pin in the box around all of the
+incremental global route's overflow, 29,704 old wires beyond the 23,763
+changed nets, so the frozen check counts 52,782 nets rerouted against the
+goal of 26,000. The changed nets alone leave 2,237 nets of that goal for the
+congestion. Four trials started from run 35's placed database (stage 14
+unchanged) with a changed copy of stage 15 at 4 threads, to find a smaller
+set of old wires that lets the detailed route converge. None of them was
+committed.
+
+- Run 36 took out only the changed nets' wires. The incremental global route
+  left 3,412 tracks over the adjusted capacity (4,417 after the repair on
+  global routes). The detailed route ended its first round at 4,195
+  violations and was stopped in the second, at 4,434.
+- Run 37 also took out no old wires, but ran the incremental global route
+  twice more over the nets named on the overflowing gcell edges (5,063 and
+  4,506 nets, all of them changed nets without wires). The overflow fell to
+  1,606 tracks (3,960 after the repair). The detailed route rounds ended at
+  3,040, 5,961 and 896 violations, taking the nets named in the violations
+  out between rounds (1,287 and 2,002 nets), and the stage stopped after its
+  third round.
+- Run 38 routed again the nets with a pin in a box made of the 10 um tiles
+  that hold at least 0.5% of the overflow, (80, 110) to (140, 170) um, 94% of
+  it: 4,689 old wires. Its first round stood at 3,364 violations after 16
+  iterations when it was stopped.
+- Run 39 did the same with the tiles that hold at least 2%, (90, 120) to
+  (130, 170) um: 2,643 old wires. Its rounds ended at 2,550 and stood at
+  1,278 in the second when it was stopped.
+
+Setup at global route after the repair was -3.7, +19.7, +19.0 and +5.8 ps
+(func_fast, SS) in runs 36 to 39, against +18.3 ps in run 35.
+
+Every violation left in run 36 lies in (80, 120) to (120, 160) um, the Gram
+bank's write logic, and they are shorts and spacing faults on every layer
+from M2 to M7 (954 shorts on M2, 883 on M6, 747 on M4), so tracks are short
+there, not ways into pins. The old wires that crowd this box come from all
+around it, and only the wide box of run 35 freed enough of them: its
+detailed route closed in about five minutes. Run 35's stage stays as it
+is, and the goal of nets rerouted stays open.
+

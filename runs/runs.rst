@@ -138,6 +138,19 @@ placer; utilization is that area over the core.
 |     | the release 1.1      | shift       | +3,370 | 0     | +10.9  |          |     |                |                          |
 |     | layout               |             |        |       |        |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 36  | ECO route trial, no  | func_fast   | -3.7   | -3.7  | +15.0  | 4,417    | 4434| 23,763 nets    | release 1.1 ECO          |
+|     | old wires taken out  |             | (GR)   |       | (GR)   | (incr.)  |     | taken out      |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 37  | ECO route trial,     | func_fast   | +19.7  | 0     | +14.9  | 3,960    | 896 | 23,763 nets    | release 1.1 ECO          |
+|     | global route passes, |             | (GR)   |       | (GR)   | (incr.)  |     | and 3,289 in   |                          |
+|     | three route rounds   |             |        |       |        |          |     | rounds         |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 38  | ECO route trial, box | func_fast   | +19.0  | 0     | +15.0  | 4,184    | 3364| 4,689 old      | release 1.1 ECO          |
+|     | of 0.5% tiles        |             | (GR)   |       | (GR)   | (incr.)  |     | wires          |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 39  | ECO route trial, box | func_fast   | +5.8   | 0     | +15.0  | 3,974    | 1278| 2,643 old      | release 1.1 ECO          |
+|     | of 2% tiles          |             | (GR)   |       | (GR)   | (incr.)  |     | wires          |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -151,14 +164,17 @@ runs 6, 10, 12, 19, 22, 24 and 25 are in the records of the first sign-off
 run, of the full sign-off runs and of the release sign-off runs. From run 7 on, utilization leaves filler and decap
 cells out.
 
-Runs 26 to 35 are the release 1.1 ECO on run 25's layout (record of the
+Runs 26 to 39 are the release 1.1 ECO on run 25's layout (record of the
 release 1.1 ECO): their area column counts the ECO's new cells or gives
 the floorplan check's cell area and utilization, the overflow of runs 27,
 28 and 33 to 35 is that of the incremental global route (for runs 33 to 35
 after the congested box is routed again), and the figures marked GR are at
 global route. Run 26 used a three-line test change; runs 27 to 29 an
 earlier RTL patch than the one committed. Run 32's layout is routed but
-wrong: its change list took 246 changed endpoints for unchanged.
+wrong: its change list took 246 changed endpoints for unchanged. Runs 36
+to 39 are trials of the ECO's route stage on run 35's placement, none of
+them routed; their DRC column is the detailed route's count when it
+ended or was stopped.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run,
 written by the sign-off command itself (``make signoff
