@@ -47,12 +47,17 @@ layout-check: $(LAYOUT_PLACED)
 	python3 scripts/check_floorplan.py $(LAYOUT_PLACED) > $(LAYOUT_DIR)/reports/check_floorplan.rpt; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/check_floorplan.rpt; exit $$status
 
-# The check must reject a west pin moved to the north edge, and a file it cannot read.
+# The check must reject a west pin moved to the north edge, a scan flop put
+# back to its plain flop, and a file it cannot read.
 layout-check-fails: $(LAYOUT_PLACED)
 	awk '/^    - up_rx_tdata\[0\] /{moved=1} moved && /(PLACED|FIXED)/{sub(/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)/, "FIXED ( 100000 999999 )"); moved=0} {print}' \
 	  $(LAYOUT_PLACED) > $(LAYOUT_DIR)/moved_pin.def
 	! python3 scripts/check_floorplan.py $(LAYOUT_DIR)/moved_pin.def > $(LAYOUT_DIR)/reports/check_moved_pin.rpt
 	grep "pin sides .*FAIL" $(LAYOUT_DIR)/reports/check_moved_pin.rpt
+	awk '!done && /^    - .* SDFHx1_ASAP7_75t_R /{sub(/SDFHx1_ASAP7_75t_R/, "DFFHQNx1_ASAP7_75t_R"); done=1} {print}' \
+	  $(LAYOUT_PLACED) > $(LAYOUT_DIR)/plain_flop.def
+	! python3 scripts/check_floorplan.py $(LAYOUT_DIR)/plain_flop.def > $(LAYOUT_DIR)/reports/check_plain_flop.rpt
+	grep "no plain flop outside the clock mux .*FAIL  1 plain" $(LAYOUT_DIR)/reports/check_plain_flop.rpt
 	! python3 scripts/check_floorplan.py $(LAYOUT_DIR)/missing.def > $(LAYOUT_DIR)/reports/check_missing.rpt
 	grep "cannot check" $(LAYOUT_DIR)/reports/check_missing.rpt
 
