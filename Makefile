@@ -157,7 +157,7 @@ eco-scan-enable:
 	$(MAKE) scan-enable-report LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
 # The run of the run records that the committed ECO stages repeat.
-ECO_RUN := run 35, release 1.1 ECO
+ECO_RUN := run 40, release 1.1 ECO
 
 eco-views:
 	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_RUN="$(ECO_RUN)" $(ECO_KEEP_FINAL)

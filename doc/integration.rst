@@ -529,7 +529,7 @@ Release 1.1
 -----------
 
 Release 1.1 is an ECO of this block on release 1.0's routed database (run
-35, README section Release 1.1, which gives its sign-off state). Its views
+40, README section Release 1.1, which gives its sign-off state). Its views
 come from ``make eco-views`` into ``build/eco/layout/views/``, in the same
 set and form as release 1.0's and stamped with commit, layout and run; the
 view check passes on them. Pins, outline, pin order and the macros' places
@@ -553,6 +553,13 @@ pins:
   tail).
 - After an AHB reset, a core reset reloads the last committed
   configuration, and the front end takes no slot mark before that reload.
+- The ECO's 253 new flops without an asynchronous reset are scan flops in
+  the chains of their clocks, each between two flops of release 1.0, so
+  the scan ports, chain clocks and chain ends stay. The clk_core chains
+  (0 to 12) hold 1,248 or 1,249 flops and the hclk chain 90. The clk_up
+  and clk_dn chains keep 1,261, so a load still takes 1,261 shift cycles.
+  The flow writes the order to ``scan_chains.txt`` in the ECO's layout
+  folder.
 
 Open items
 ----------

@@ -225,8 +225,29 @@ proc reach_centroid {inst} {
   return $points
 }
 
+# A plain flop is added as the scan flop of its drive and Vt, as stage 3 gives
+# release 1.0's flops. Its scan pins stay open until stage 14 stitches it in.
+proc scan_twin {entry} {
+  if {![regexp {^(DFFHQNx[0-9]+)_ASAP7_75t_([A-Z]+)$} [dict get $entry master] -> plain vt]} {
+    return $entry
+  }
+  set name [string map {\\ ""} [dict get $entry name]]
+  foreach path $::scan_exclude {
+    if {[regexp "^$path\[./\]" $name]} {
+      return $entry
+    }
+  }
+  dict set entry master [dict get $::scan_masters $plain]_ASAP7_75t_$vt
+  return $entry
+}
+
 set clock_leaves {}
+set scan_added 0
 foreach register [dict get $change registers_added] {
+  set register [scan_twin $register]
+  if {[regexp {^SDFH} [dict get $register master]]} {
+    incr scan_added
+  }
   set inst [create_cell $register]
   set points [reach_centroid $inst]
   set siblings {}
@@ -469,7 +490,9 @@ foreach line $chain_lines {
   }
 }
 set mended 0
-set handle [open [file join $out_dir scan_chains.txt] w]
+# Stage 14 stitches the added flops into these chains and writes the final
+# record.
+set handle [open [file join $out_dir scan_chains_netlist.txt] w]
 foreach chain $chains {
   lassign $chain index clock members
   set kept {}
@@ -510,7 +533,7 @@ set handle [open [file join $reports eco_netlist.rpt] w]
 set lines [list \
   "endpoints reconnected $endpoints" \
   "cells added [llength [dict get $change cells]]" \
-  "registers added [llength [dict get $change registers_added]], outside the scan chains" \
+  "registers added [llength [dict get $change registers_added]], $scan_added of them scan flops" \
   "registers removed [llength $removed_names], $mended of them taken out of their chains" \
   "cells swept [tcl::mathop::+ 0 {*}[dict values $swept]]" \
   "nets touched [dict size $touched]"]

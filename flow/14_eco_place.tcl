@@ -141,6 +141,225 @@ foreach inst $pinned {
 set_placement_padding -instances [dict values $new_cells] -left 1 -right 1
 detailed_placement
 
+# SCAN STITCH
+# Each added scan flop joins a chain of its clock between the member nearest
+# to it and that member's successor, so chain ends and scan ports stay as
+# release 1.0 has them. The chains of a clock are kept within one flop of
+# each other, and the nearest pairs of flop and chain are matched first. A
+# new flop takes its successor's scan input and scan enable nets, and the
+# successor takes the new flop's output.
+proc clock_root {net} {
+  set parity 0
+  while 1 {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [list [$net getName] $parity]
+    }
+    if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+      set parity [expr {1 - $parity}]
+    }
+    set next ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set next [$term getNet]
+      }
+    }
+    if {$next eq ""} {
+      return [list [$net getName] $parity]
+    }
+    set net $next
+  }
+}
+proc leaf_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+proc clock_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isClocked] || [[$term getMTerm] getName] eq "CLK"} {
+      return $term
+    }
+  }
+  return ""
+}
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\\[ [ \\] ]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "scan flop $name of the chain record is not in the database"
+  }
+  return $inst
+}
+
+set handle [open [file join $out_dir scan_chains_netlist.txt]]
+set chain_lines [split [string trim [read $handle]] "\n"]
+close $handle
+set chains {}
+foreach line $chain_lines {
+  if {[regexp {^chain ([0-9]+) clock (\S+) length ([0-9]+)$} $line -> index clock length]} {
+    lappend chains [list $index $clock {}]
+  } else {
+    set last [lindex $chains end]
+    lset chains end 2 [concat [lindex $last 2] [list [find_inst [string trim $line]]]]
+  }
+}
+set clock_of_root {}
+set chains_of_clock {}
+set length_of {}
+foreach chain $chains {
+  lassign $chain index clock members
+  dict lappend chains_of_clock $clock $index
+  dict set length_of $index [llength $members]
+  foreach inst $members {
+    dict set clock_of_root [lindex [clock_root [[clock_term $inst] getNet]] 0] $clock
+  }
+}
+
+set scan_new {}
+foreach entry [dict get $change registers_added] {
+  set inst [$block findInst [dict get $entry name]]
+  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    set root [lindex [clock_root [[clock_term $inst] getNet]] 0]
+    if {![dict exists $clock_of_root $root]} {
+      error "added scan flop [$inst getName] has clock root $root, which clocks no chain"
+    }
+    dict lappend scan_new [dict get $clock_of_root $root] $inst
+  }
+}
+
+# Quotas: the chains of a clock end at most one flop apart.
+set quota {}
+dict for {clock flops} $scan_new {
+  set indices [dict get $chains_of_clock $clock]
+  set total [llength $flops]
+  foreach index $indices {
+    incr total [dict get $length_of $index]
+  }
+  set count [llength $indices]
+  set short [expr {$count - $total % $count}]
+  if {$short == $count} {
+    set short 0
+  }
+  set longest [expr {($total + $count - 1) / $count}]
+  set by_length [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap index $indices {list $index [dict get $length_of $index]}]]]
+  set rank 0
+  foreach {index length} $by_length {
+    set target [expr {$rank < $short ? $longest - 1 : $longest}]
+    if {$target < $length} {
+      error "chain $index of $clock holds $length flops, more than its share $target"
+    }
+    dict set quota $index [expr {$target - $length}]
+    incr rank
+  }
+}
+
+# Nearest member of each chain, the last excluded, for each new flop.
+set pairs {}
+set anchor_of {}
+dict for {clock flops} $scan_new {
+  foreach inst $flops {
+    set box [$inst getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    foreach chain $chains {
+      lassign $chain index chain_clock members
+      if {$chain_clock ne $clock} {
+        continue
+      }
+      set best -1
+      set best_distance 0
+      set position 0
+      foreach member [lrange $members 0 end-1] {
+        set member_box [$member getBBox]
+        set distance [expr {abs([$member_box xCenter] - $x) + abs([$member_box yCenter] - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+        incr position
+      }
+      lappend pairs [list $best_distance [$inst getName] $index $best]
+    }
+  }
+}
+set placed_in {}
+set farthest_scan 0
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance name index position
+  if {[dict exists $placed_in $name] || [dict get $quota $index] == 0} {
+    continue
+  }
+  dict set placed_in $name [list $index $position]
+  dict incr quota $index -1
+  set farthest_scan [expr {max($farthest_scan, $distance)}]
+}
+dict for {clock flops} $scan_new {
+  foreach inst $flops {
+    if {![dict exists $placed_in [$inst getName]]} {
+      error "no chain of $clock has room for added scan flop [$inst getName]"
+    }
+  }
+}
+
+# Stitch and record.
+set handle [open [file join $out_dir scan_chains.txt] w]
+set stitched 0
+foreach chain $chains {
+  lassign $chain index clock members
+  set groups {}
+  dict for {name place} $placed_in {
+    lassign $place chain_index position
+    if {$chain_index == $index} {
+      dict lappend groups $position [$block findInst $name]
+    }
+  }
+  set final {}
+  set position 0
+  foreach member $members {
+    lappend final $member
+    if {[dict exists $groups $position]} {
+      set group [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $groups $position]]
+      set successor [lindex $members [expr {$position + 1}]]
+      set scan_in [$successor findITerm SI]
+      set source [$scan_in getNet]
+      set enable [[$successor findITerm SE] getNet]
+      $scan_in disconnect
+      foreach inst $group {
+        [$inst findITerm SI] connect $source
+        [$inst findITerm SE] connect $enable
+        set output [$inst findITerm QN]
+        set source [$output getNet]
+        if {$source eq "NULL"} {
+          set source [odb::dbNet_create $block scan_[$inst getId]_qn]
+          $output connect $source
+        }
+        lappend final $inst
+        incr stitched
+      }
+      $scan_in connect $source
+    }
+    incr position
+  }
+  puts $handle "chain $index clock $clock length [llength $final]"
+  foreach inst $final {
+    puts $handle "  [$inst getName]"
+  }
+}
+close $handle
+puts [format "scan stitch: %d added flops in the chains, farthest %.1f um from its place in the chain" \
+  $stitched [expr {double($farthest_scan) / [$block getDbUnitsPerMicron]}]]
+
 # REPAIR BEFORE ROUTING
 # The new cones come from synthesis without the buffers that the flow's
 # repair gave release 1.0, and run 27 showed them at -3,055 ps of setup and
@@ -256,49 +475,6 @@ if {[llength $overlaps] > 0} {
 # takes the leaf, among those of its clock root and phase, whose buffer is
 # nearest to it, with at most four new registers a leaf. The leaves that a
 # register leaves or joins are routed again.
-proc clock_root {net} {
-  set parity 0
-  while 1 {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return [list [$net getName] $parity]
-    }
-    if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
-      set parity [expr {1 - $parity}]
-    }
-    set next ""
-    foreach term [$driver getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        set next [$term getNet]
-      }
-    }
-    if {$next eq ""} {
-      return [list [$net getName] $parity]
-    }
-    set net $next
-  }
-}
-proc leaf_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return ""
-}
-proc clock_term {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isClocked] || [[$term getMTerm] getName] eq "CLK"} {
-      return $term
-    }
-  }
-  return ""
-}
 set added_registers {}
 foreach entry [dict get $change registers_added] {
   dict set added_registers [dict get $entry name] 1

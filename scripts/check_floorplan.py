@@ -533,6 +533,10 @@ def check_scan(layout, macros, config, report):
                "%d outside%s" % (len(loose), (", first " + plain(next(iter(loose)))) if loose else ""))
     in_mux = [plain(name) for name in seen if re.match(mux_path + r"[./]", plain(name))]
     report.add("clock mux flops outside the chains", not in_mux, "%d inside" % len(in_mux))
+    unswapped = sorted(plain(name) for name, c in layout["components"].items()
+                       if re.match(r"DFFHQNx[0-9]+_", c["master"]) and not re.match(mux_path + r"[./]", plain(name)))
+    report.add("no plain flop outside the clock mux", not unswapped,
+               "%d plain%s" % (len(unswapped), (", first " + unswapped[0]) if unswapped else ""))
 
     domains = {}
     mixed = []
