@@ -374,7 +374,10 @@ about 16 s after a build of about 4 minutes.
 | ``wait_limit``                     | each of the three waits given up at the limit        |
 |                                    | (between 2^n and 2^n + 200 cycles, 400 for the       |
 |                                    | inverses), an uncommitted limit that must not fire,  |
-|                                    | and the next slot exact                              |
+|                                    | two give-ups of one slot inside one ``rst_ahb_n``,   |
+|                                    | whose second WAIT_LIMIT event must set the bit again |
+|                                    | after software clears it (3 and 9 hclk cycles after  |
+|                                    | the reset), and the next slot exact                  |
 +------------------------------------+------------------------------------------------------+
 
 Every run that is not meant to reach the wait limit ends with EVENTS bit 8
@@ -383,53 +386,58 @@ and prints ``CASE <name> PASS`` or ``FAIL`` before the final line.
 
 ``make eco-cases`` runs each of the model's ten cases in a run of its own, on
 the patched RTL and on release 1.0's RTL with only the bench patch applied.
-Every case must pass on the first and fail on the second. With the patches of
-commit 45a4189 it gave the table below; run again with the committed patches
-at commit cc62ff3, it gave the same verdicts (ten passes on release 1.1, ten
-failures on release 1.0, each first failing at the write to ``WAIT_LIMIT``,
-which release 1.0 answers with ERROR). On the ECO's routed netlist (runs 34 and 35)
-the sign-off command's gate-level check runs ``cuts`` and ``chain_resets``,
+The bench reads ID before it configures the node. On a release 1.0 design
+it leaves out the write to ``WAIT_LIMIT``, which release 1.0 answers with
+ERROR, and EVENTS bits 8 and 9, which read 0 there, and it compares chain
+beats without their slot and group numbers, which release 1.0 does not send.
+Each case then runs to its own checks. Every case must pass on the patched
+RTL. On release 1.0 seven cases must fail and three must pass, for the
+reason given below the table. With the bench that reads ID it gave the table
+below, and seeds 1 to 20 of each case gave the same first failures. On the
+ECO's routed netlist (runs 34 and 35) the sign-off command's gate-level
+check runs ``cuts`` and ``chain_resets``,
 which hold all ten cases, with the other ten runs, on the ECO's synthesized
 and routed netlists from three random starts and from all ones: 24 of 24
 passed.
 
 +--------------------+----------+----------------------------------------------------------------------+
-| case               | 1.1      | first failure on release 1.0 after the WAIT_LIMIT write              |
+| case               | 1.1      | first failure on release 1.0                                         |
 +====================+==========+======================================================================+
-| cut_tail           | pass     | ``up_tx`` beat 0: the inverse differs (the retried group summed      |
-|                    |          | twice), and the header is empty                                      |
+| cut_tail           | pass     | ``up_tx`` beat 0: group 0's inverse differs, because the retried     |
+|                    |          | group 0 was summed twice                                             |
 +--------------------+----------+----------------------------------------------------------------------+
-| cut_middle         | pass     | ``dn_tx`` beat 72: group 1's repeated copy summed and sent as group  |
-|                    |          | 2                                                                    |
+| cut_middle         | pass     | ``dn_tx`` beat 72: the repeated copy of group 1 summed and sent as   |
+|                    |          | group 2                                                              |
 +--------------------+----------+----------------------------------------------------------------------+
-| cut_head_inverse   | pass     | ``dn_tx`` beat 0: no slot or group number in the header              |
+| cut_head_inverse   | pass     | ``dn_tx`` beat 282: tone 0 of group 2 unmarked, and so are the 47    |
+|                    |          | after it, because the inverse of group 2, cut and never sent again,  |
+|                    |          | is not flagged                                                       |
 +--------------------+----------+----------------------------------------------------------------------+
 | cut_middle_inverse | pass     | ``up_tx`` beat 36: the repeated inverse 1 passed on as group 2       |
 +--------------------+----------+----------------------------------------------------------------------+
 | reset_gram         | pass     | ``dn_tx`` beat 36: the upstream's next slot taken as group 1 of the  |
 |                    |          | slot, summed, unmarked                                               |
 +--------------------+----------+----------------------------------------------------------------------+
-| reset_tail_gram    | pass     | ``up_tx`` beat 0: no header, then the second slot never completes    |
+| reset_tail_gram    | pass     | ``up_tx`` beat 18: group 2's inverse differs, because the upstream's |
+|                    |          | next slot is summed into it; then the second slot never completes    |
 +--------------------+----------+----------------------------------------------------------------------+
 | reset_downstream   | pass     | the second slot never completes: no wait limit, the missing inverses |
 |                    |          | hold the node                                                        |
 +--------------------+----------+----------------------------------------------------------------------+
-| reset_solve        | pass     | none: only the write to WAIT_LIMIT, which release 1.0 answers with   |
-|                    |          | ERROR                                                                |
+| reset_solve        | pass     | none, the case passes                                                |
 +--------------------+----------+----------------------------------------------------------------------+
-| reset_return       | pass     | as reset_solve                                                       |
+| reset_return       | pass     | none, the case passes                                                |
 +--------------------+----------+----------------------------------------------------------------------+
-| reset_data         | pass     | as reset_solve                                                       |
+| reset_data         | pass     | none, the case passes                                                |
 +--------------------+----------+----------------------------------------------------------------------+
 
-Every case fails on release 1.0, but three of them only on the register
-write. At the node under test, release 1.0 already sends every tone alone
-with the mark when the upstream's next slot arrives after a reset in the
-solve, the inverse return or the data step, and its adder passes the
-upstream's header through, because the local lane is zero. The defect of
-those reset points lies in the reset node itself, which takes the stale
-inverses of the lost slot as its next slot's. ``own_reset_solve`` and
-``own_reset_return`` put the node under test in that place: a core reset
+Three cases pass on release 1.0. At the node under test, release 1.0 already
+sends every tone alone with the mark when the upstream's next slot arrives
+after a reset in the solve, the inverse return or the data step, and its
+adder passes the upstream's header through, because the local lane is zero.
+The defect of those reset points lies in the reset node itself, which takes
+the stale inverses of the lost slot as its next slot's. ``own_reset_solve``
+and ``own_reset_return`` put the node under test in that place: a core reset
 after its Gram step, with none or part of the slot's inverses returned and
 the rest still offered. On release 1.0 both fail on the stale inverses
 (``up_tx passed on 18 inverse beats of the slot, but only 0 were taken on
@@ -451,6 +459,10 @@ Points the specification leaves open, and how the bench treats them:
   and dropped.
 - A WAIT_LIMIT write is clamped in its field, [4:0]; only values 0 to 31 and
   all ones were written.
+- What becomes of core events that come while ``rst_ahb_n`` is asserted is
+  not stated. The ``wait_limit`` run holds the node to what its handshake
+  does: the first event of a bit is reported after the reset, and a second
+  one of the same bit is held and reported after the first.
 
 Not checked at the ports
 ------------------------
