@@ -1,4 +1,4 @@
-Runs 26 to 39: the release 1.1 ECO
+Runs 26 to 40: the release 1.1 ECO
 ==================================
 
 The ECO carries release 1.1's RTL into release 1.0's routed database (run 25's
@@ -489,3 +489,88 @@ around it, and only the wide box of run 35 freed enough of them: its
 detailed route closed in about five minutes. Run 35's stage stays as it
 is, and the goal of nets rerouted stays open.
 
+Run 40: the new registers in the scan chains
+--------------------------------------------
+
+Run 35 left the 272 new registers outside the scan chains. Stage 13 now adds
+the 253 of them that have no asynchronous reset as scan flops, and stage 14
+stitches each, after legalization, into a chain of its clock between the
+nearest member and its successor, taking over that successor's scan input
+and scan enable. The chains of a clock stay within one flop of each other.
+The floorplan check gained a rule that fails any plain flop outside the
+clock mux; on run 35's layout it fails 253. Run 40 is the layout that
+``make signoff`` built from a clean clone at commit ``bdfebc8`` (flow as of
+``9de0e65``), at 4 threads:
+
+::
+
+    scan stitch: 253 added flops in the chains, farthest 95.0 um from its place in the chain
+    congested box (61.1, 57.1) - (206.8, 180.0) um: 49230 nets with a pin in it, 31023 wires taken out
+    14_eco_place 103.20 s   15_eco_route 401.11 s   16_eco_repair 82.41 s   17_eco_final 48.94 s
+
+The detailed route closed in its first call with no violation and no
+antenna fault. The flow's own timing after the repair stage (ps):
+
++-----------+----------+----------+---------+---------+
+| mode      | setup SS | setup FF | hold SS | hold FF |
++===========+==========+==========+=========+=========+
+| func_fast | +28.7    | +288.4   | +34.1   | +13.7   |
++-----------+----------+----------+---------+---------+
+| func_slow | +525.7   | +778.7   | +34.1   | +13.7   |
++-----------+----------+----------+---------+---------+
+| shift     | +3,345.6 | +4,158.9 | +34.1   | +13.7   |
++-----------+----------+----------+---------+---------+
+
+The project's own checks in the same call: the frozen list is current; the
+scan shift passes through all 16 chains (clk_core 1,248 and 1,249 flops,
+clk_up and clk_dn 1,261, hclk 90); clock insertion and skew pass in every
+mode and corner (clk_core 305.1 ps and 70.8 ps at SS, 203.8 and 58.4 ps at
+FF); the four-state reset check, the scan-enable tree and the views with
+their check pass (worst 5.6 ps between the views and flat timing). The
+floorplan check fails utilization only, 56.4% (30,467 um2) against 56%,
+with 6.2% SLVT cells.
+
+The sign-off command on the ECO's configuration ended SIGNOFF OPEN: 27
+checks passed, among them frozen (7 of 7: 16,284 cells added, 12,187
+removed, none moved or resized), slack (72 of 72), clocks (42 of 42, slew
+50.7 ps at TT), gatesim (24 of 24), equiv and rtl; the goal of nets rerouted
+(54,062 against 26,000) and the mutant score (25 of 30 with the bench of
+that commit) stood in ``signoff/pending``. The same call signed off release
+1.0 (SIGNOFF PASS, 28 checks, its figures as recorded).
+
+With the bench of commit ``4578a84`` (the wait-limit run's two give-ups in
+one AHB reset), the sign-off command's mutant check on the patched sources
+catches 26 of 30 (86.7%) and 19 of 20 in control logic, so the mutant row
+left ``signoff/pending``. The whole call of ``make signoff`` was not run
+again with that bench; its bench, coverage, mutant and gate-level checks
+were run alone on run 40's layout (``--only``, figures in the README).
+
++-------------------------------+-------------------+-------------------+
+| figure (sign-off command)     | run 35            | run 40            |
++===============================+===================+===================+
+| setup SS func_fast (ps)       | +36.7             | +36.7             |
++-------------------------------+-------------------+-------------------+
+| hold FF (ps)                  | +11.9             | +12.8             |
++-------------------------------+-------------------+-------------------+
+| cells added, removed          | 16,091, 12,187    | 16,284, 12,187    |
++-------------------------------+-------------------+-------------------+
+| nets rerouted                 | 52,782            | 54,062            |
++-------------------------------+-------------------+-------------------+
+| cell area (um2)               | 15,154.7          | 15,177.4          |
++-------------------------------+-------------------+-------------------+
+| utilization (floorplan check) | 56.3%             | 56.4%             |
++-------------------------------+-------------------+-------------------+
+| wire length (um)              | 1,121,382         | 1,127,792         |
++-------------------------------+-------------------+-------------------+
+| clock slew at TT (ps)         | 52.4              | 50.7              |
++-------------------------------+-------------------+-------------------+
+| power at TT (mW, estimate)    | 84.0              | 84.0              |
++-------------------------------+-------------------+-------------------+
+| new registers in the chains   | 0 of 272          | 253 of 272 (the   |
+|                               |                   | other 19 have an  |
+|                               |                   | asynchronous      |
+|                               |                   | reset, like       |
+|                               |                   | release 1.0's     |
+|                               |                   | flops outside the |
+|                               |                   | chains)           |
++-------------------------------+-------------------+-------------------+

@@ -151,6 +151,11 @@ placer; utilization is that area over the core.
 | 39  | ECO route trial, box | func_fast   | +5.8   | 0     | +15.0  | 3,974    | 1278| 2,643 old      | release 1.1 ECO          |
 |     | of 2% tiles          |             | (GR)   |       | (GR)   | (incr.)  |     | wires          |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 40  | ECO, new registers   | func_fast   | +28.7  | 0     | +13.7  | 7,780    | 0   | 30,467, 56.4%  | release 1.1 ECO          |
+|     | in the scan chains,  | func_slow   | +525.7 | 0     | +13.7  | (incr.)  |     |                |                          |
+|     | the release 1.1      | shift       | +3,346 | 0     | +13.7  |          |     |                |                          |
+|     | layout               |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -164,11 +169,11 @@ runs 6, 10, 12, 19, 22, 24 and 25 are in the records of the first sign-off
 run, of the full sign-off runs and of the release sign-off runs. From run 7 on, utilization leaves filler and decap
 cells out.
 
-Runs 26 to 39 are the release 1.1 ECO on run 25's layout (record of the
+Runs 26 to 40 are the release 1.1 ECO on run 25's layout (record of the
 release 1.1 ECO): their area column counts the ECO's new cells or gives
 the floorplan check's cell area and utilization, the overflow of runs 27,
 28 and 33 to 35 is that of the incremental global route (for runs 33 to 35
-after the congested box is routed again), and the figures marked GR are at
+after the congested box is routed again; for run 40 before it), and the figures marked GR are at
 global route. Run 26 used a three-line test change; runs 27 to 29 an
 earlier RTL patch than the one committed. Run 32's layout is routed but
 wrong: its change list took 246 changed endpoints for unchanged. Runs 36
