@@ -24,6 +24,7 @@ unit-test:
 	sh tests/unit/solver/run.sh
 	sh tests/unit/chain/run.sh
 	sh tests/unit/core/run.sh 4
+	sh tests/unit/core/run_stores.sh
 	$(MAKE) -f tests/unit/infra/Makefile all
 
 # CONTINUOUS INTEGRATION

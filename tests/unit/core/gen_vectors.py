@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--filter-shift", type=int, default=10)
     parser.add_argument("--data-shift", type=int, default=10)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--entry-exponents", action="store_true",
+                        help="give inverse entries 1 to 35 exponents other than entry 0's")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -72,6 +74,14 @@ def main():
     exponents = [rng.randint(-64, 63) for _ in range(groups)]
     samples = [[[random_complex(rng) for _ in range(ANTENNAS)] for _ in range(tones)]
                for _ in range(args.symbols)]
+
+    # The weight words take the exponent of inverse entry 0. Other exponents in
+    # the entries show a weight word that takes another entry's.
+    entry_exponents = [[exponents[g]] * len(ENTRIES) for g in range(groups)]
+    if args.entry_exponents:
+        for g in range(groups):
+            for e in range(1, len(ENTRIES)):
+                entry_exponents[g][e] = rng.choice([x for x in range(-64, 64) if x != exponents[g]])
 
     # GRAM
     gram = []
@@ -160,7 +170,7 @@ def main():
     inverse_words = []
     for g in range(groups):
         for e in range(len(ENTRIES)):
-            inverse_words.append(f"{(field(exponents[g], 8) << 24) | pack(mantissas[g][e], 12):016x}")
+            inverse_words.append(f"{(field(entry_exponents[g][e], 8) << 24) | pack(mantissas[g][e], 12):016x}")
     write("inverse.hex", inverse_words)
 
     weight_words = []
