@@ -273,8 +273,10 @@ refused in the cycle before. A refused load read keeps its macro until it is
 granted, and every refused request is held unchanged. At a single node the
 packet is not offered and only the writes gate the release.
 
-A group takes 409 cycles in every case of the unit testbench, measured between
-exponent writes with the sums present. The elimination issues 344 operations.
+A group takes 409 cycles in every case of the unit testbench in which the
+bank grants whole sweeps, measured between exponent writes with the sums
+present, and 424 on average where load reads are also refused in mid-sweep
+(``tail_drawn``). The elimination issues 344 operations.
 The rest is interlock stalls, the drain of the 9-stage pipeline, the hand-off
 and the part of the fill that the output of the previous group does not
 hide.
@@ -355,14 +357,28 @@ Verification
 ------------
 
 The unit testbench ``tests/unit/solver/tb_solver.sv`` drives ``deq_solver``
-with a Gram bank model (grant always, or refuse at random from an LFSR and
-drop ``inverse_ready`` at random), releases one chain sum every 60 cycles and
+with a Gram bank model, releases one chain sum every 60 cycles and
 compares every bank write, every inverse beat and every exponent write with
 the vectors of ``tests/unit/solver/gen_vectors.py``. It also checks that a
 refused request stays unchanged, that no control output is unknown, the pivot
 event count and ``solve_groups_done``. ``tests/unit/solver/run.sh`` builds it
 with Verilator (the kit's ICG model, the project's register file model) and
-runs every case.
+runs every case, on ``rtl/`` or on the copy that ``RTL`` names.
+
+The bank model has three grant modes:
+
+- *always*: every request is granted.
+- *random*: each macro is refused at random from a shift register, and
+  ``inverse_ready`` drops at random. A macro's bits are the previous macro's
+  one cycle later, so a load sweep whose first read is granted is granted
+  throughout, and a load read is refused only after a stall.
+- *drawn*: every macro's grant is drawn anew each cycle (3 in 4 granted),
+  and ``inverse_ready`` is high in half the cycles.
+
+We added the drawn mode because no case in the random mode, 64 groups at a
+tail or a single node included, brings a waiting load read of macro 4 or 5
+together with an output write to macro 4, where the refused-request rule
+checks the port sharing (verification plan, section Mutant survivors).
 
 +-----------------+--------+--------+---------+------------+-----------------+
 | case            | role   | groups | grants  | floor hits | result          |
@@ -374,6 +390,8 @@ runs every case.
 | tail_mixed      | tail   | 8      | random  | 4          | pass, 409 cycles|
 +-----------------+--------+--------+---------+------------+-----------------+
 | single_singular | single | 3      | random  | 2          | pass, 409 cycles|
++-----------------+--------+--------+---------+------------+-----------------+
+| tail_drawn      | tail   | 64     | drawn   | 0          | pass, 424 cycles|
 +-----------------+--------+--------+---------+------------+-----------------+
 
 With ``+corrupt=1`` the bench flips one bit of an expected bank word, and

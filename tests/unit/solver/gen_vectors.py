@@ -91,6 +91,12 @@ def main():
     groups = [solver.random_gram(rng, 4), solver.random_gram(rng, 16), solver.random_gram(rng, 4, amplitude=0.03)]
     write_case("single_singular", 3, 0, 0, 1, groups)
 
+    # Tail, a full slot, every macro's grant drawn anew each cycle: load reads of the next group
+    # wait on macros 4 and 5 while the output writes macro 4
+    groups = [solver.random_gram(rng, antennas) for antennas in (4, 8, 16, 32) for _ in range(16)]
+    noise = solver.noise_for_snr(groups[0], 20)
+    write_case("tail_drawn", 2, noise, 0, 2, groups)
+
 
 if __name__ == "__main__":
     main()

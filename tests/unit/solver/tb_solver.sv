@@ -68,9 +68,13 @@ module tb_solver;
   );
 
   // GRAM BANK MODEL
-  // Fixed priority leaves the solver a random share of the cycles in the refusing mode.
+  // Fixed priority leaves the solver a random share of the cycles in the refusing modes.
+  // In mode 1 each macro's grant bits are the previous macro's one cycle later, so once the
+  // first read of a sweep over the macros is granted the whole sweep is. Mode 2 draws every
+  // macro's grant anew each cycle, so a load read is also refused in mid-sweep.
   logic [63:0] bank [9][256];
   logic [31:0] lfsr = 32'h1234_5678;
+  logic [63:0] draw = 64'h9E37_79B9_7F4A_7C15;
   logic [8:0]  read_pipe [3];
   logic [8:0][63:0] data_pipe [3];
   logic [8:0]  held_req;
@@ -79,14 +83,26 @@ module tb_solver;
   logic [8:0][63:0] held_wdata;
 
   always_ff @(posedge clk) begin
+    logic [63:0] next;
     lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    next = draw ^ (draw << 13);
+    next = next ^ (next >> 7);
+    draw <= next ^ (next << 17);
   end
 
   always_comb begin
     for (int m = 0; m < 9; m++) begin
-      gram_gnt[m] = gram_req[m] && (random_grants == 0 || lfsr[m + 3] || lfsr[m + 13]);
+      case (random_grants)
+        0: gram_gnt[m] = gram_req[m];
+        1: gram_gnt[m] = gram_req[m] && (lfsr[m + 3] || lfsr[m + 13]);
+        default: gram_gnt[m] = gram_req[m] && (draw[2 * m] || draw[2 * m + 1]);
+      endcase
     end
-    inverse_ready = random_grants == 0 || lfsr[25];
+    case (random_grants)
+      0: inverse_ready = 1'b1;
+      1: inverse_ready = lfsr[25];
+      default: inverse_ready = draw[40];
+    endcase
   end
 
   int errors = 0;
