@@ -548,6 +548,15 @@ In the release runs the check caught 27 of 30 (run 24) and 26 of 30 (run
 times. Run 25 kept mutant 22, which run 24 had set aside by rule, and it
 survived; it is the last row below.
 
+Mutants 1, 6 and 22 now each have a unit-level test that fails with the
+fault in and passes on ``rtl/``, and ``make unit-test`` runs all of them. We
+put each fault into a copy of the RTL under ``build/`` and pointed the unit
+bench's script at it with ``RTL``. The same runs on the release 1.1 copy of
+``make eco-tree`` gave the same failures and passes, because the patches
+leave these files as they are. The sign-off mutant check runs only the
+top-level testbench, so it still counts the three as survivors. We did not
+run the sign-off command after this change.
+
 +----------+--------------------------------+--------------------------------------------------------------+
 | mutant   | change                         | finding                                                      |
 +==========+================================+==============================================================+
@@ -566,16 +575,43 @@ survived; it is the last row below.
 |          | ``inverse_exponent`` inverted  | never read back. The data step takes only bits 47 to 0, and  |
 |          |                                | the exponent on ``eq_tuser`` comes from the chain adder's    |
 |          |                                | own table. No register or read-back path reaches the field.  |
+|          |                                | The specification (section Memories) defines it as the E of  |
+|          |                                | inverse entry 0, and the core unit bench already compares    |
+|          |                                | every weight word with that. On a copy of the RTL with the   |
+|          |                                | fault in, ``tests/unit/core/run.sh`` failed 5 of the 7 runs  |
+|          |                                | that must pass, on this field. ``one_group`` and             |
+|          |                                | ``model_head`` passed, because the first has one group and   |
+|          |                                | the second checks no weights. The generator gives every      |
+|          |                                | entry of a group one exponent, so that check can't tell      |
+|          |                                | entry 0's from another entry's.                              |
+|          |                                | ``tests/unit/core/run_stores.sh`` adds a vector set whose    |
+|          |                                | entries 1 to 35 carry other exponents (run                   |
+|          |                                | ``entry_exponents``). With the fault in, its three runs fail |
+|          |                                | with 64, 96 and 16 weight words wrong. In                    |
+|          |                                | ``entry_exponents`` these are the words of group 0, written  |
+|          |                                | with group 1's exponent (0x3c against 0xcf). On ``rtl/`` all |
+|          |                                | three pass.                                                  |
 +----------+--------------------------------+--------------------------------------------------------------+
 | 6        | ``deq_solver.sv`` line 233:    | No port. Where it acts, it changes only the cycle in which   |
 |          | the output write to macro 4    | an inverse beat leaves, and the interface leaves the timing  |
 |          | yields to a waiting load read  | between streams free. It does not act in the bench: the      |
 |          | of macro 5 instead of macro 4  | ``backpressure`` run with ``+trace`` gave the same beats at  |
 |          |                                | the same times with and without it. The solver unit bench    |
-|          |                                | would flag it through its rule that a refused request is     |
-|          |                                | held unchanged, but none of its four cases brings a waiting  |
-|          |                                | load read of macro 4 or 5 together with an output write to   |
-|          |                                | macro 4 (a probe counted 0 cycles).                          |
+|          |                                | flags it through its rule that a refused request is held     |
+|          |                                | unchanged. None of its four cases brought a waiting load     |
+|          |                                | read of macro 4 or 5 together with an output write to macro  |
+|          |                                | 4, and neither did cases of 64 groups at a tail and at a     |
+|          |                                | single node in the same grant mode (a probe counted 0        |
+|          |                                | cycles). That mode refuses from a shift register, so a load  |
+|          |                                | sweep whose first read is granted is granted throughout. A   |
+|          |                                | new mode draws every macro's grant each cycle. Its case      |
+|          |                                | ``tail_drawn`` (64 groups at the tail) has 3 cycles with a   |
+|          |                                | waiting read of macro 4 and 8 with a waiting read of macro   |
+|          |                                | 5, each beside an output write to macro 4. With the fault    |
+|          |                                | in, ``tests/unit/solver/run.sh`` fails ``tail_drawn`` with 8 |
+|          |                                | errors of the rule on macro 4, each a refused load read      |
+|          |                                | replaced by the output write (the first at cycle 7,325), and |
+|          |                                | passes the other four cases. On ``rtl/`` all five pass.      |
 +----------+--------------------------------+--------------------------------------------------------------+
 | 3        | ``deq_rst_sync.sv`` line 27:   | No port. In the functional modes nothing changes. In test    |
 |          | ``test_mode`` held at 0 at the | mode the output becomes ``rst_in_n`` OR ``second_stage``     |
@@ -596,10 +632,22 @@ survived; it is the last row below.
 |          | clock gate held at 1           | only with ``ce_in`` high, and the read register after it is  |
 |          |                                | clocked without the gate, so an edge with ``ce_in`` low      |
 |          |                                | changes nothing. We did not prove that ``ce_in`` is low      |
-|          |                                | whenever the sequencer closes the gate. Only power can show  |
-|          |                                | the mutant. Run 24's mutant check set it aside by its rule   |
-|          |                                | for a RAM's idle pins and drew another; run 25's, on the     |
-|          |                                | same RTL and bench, kept it, and it survived.                |
+|          |                                | whenever the sequencer closes the gate. Run 24's mutant      |
+|          |                                | check set it aside by its rule for a RAM's idle pins and     |
+|          |                                | drew another; run 25's, on the same RTL and bench, kept it,  |
+|          |                                | and it survived. The specification (sections Memories and    |
+|          |                                | Sequencer) runs the weight store's clock in the filter and   |
+|          |                                | data phases, from the first cycle of each. A check bound     |
+|          |                                | into ``deq_core`` in the core unit bench                     |
+|          |                                | (``tests/unit/core/store_clocks.sv``, run by                 |
+|          |                                | ``tests/unit/core/run_stores.sh``) counts the edges of every |
+|          |                                | estimate and weight macro's gated clock and requires one in  |
+|          |                                | each cycle of its store's phases and none in any other. With |
+|          |                                | the fault in, all three runs fail on weight macro 3 alone,   |
+|          |                                | in every cycle outside the filter and data phases (528 of    |
+|          |                                | 5,671 in the two-slot run), while the bench's own checks     |
+|          |                                | pass. On ``rtl/`` they pass. ``scan_en`` is tied low in that |
+|          |                                | bench, so the gates' opening in shift is not checked there.  |
 +----------+--------------------------------+--------------------------------------------------------------+
 
 Scan shift and reset checks
