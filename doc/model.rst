@@ -161,7 +161,8 @@ the tail's resume count, groups sent alone with the error mark, the
 incomplete flag, and the wait limit. It takes a list of disturbances in the
 first slot of a case: a Gram packet cut at beat k of a group on the node's
 ``up_rx``, an inverse packet cut on its ``dn_rx`` (each sent again once,
-twice, or not at all), and a core reset of the upstream or downstream
+twice, or not at all; a cut at beat 0 loses the whole packet on the link, with
+no abort beat), and a core reset of the upstream or downstream
 neighbour in the Gram step, the solve, the inverse return or the data step.
 After an upstream reset, the upstream stream holds what its transmit FIFO held,
 abort beats for a started packet, and then that node's next slot. The model
@@ -169,7 +170,7 @@ tracks, for every Gram sum, which nodes' local groups it holds, so a sum that
 holds one twice or misses one is found.
 
 ``python3 model/gen_cases.py`` writes the release 1.0 cases in release 1.0
-formats and the ten release 1.1 cases below in release 1.1 formats.
+formats and the eleven release 1.1 cases below in release 1.1 formats.
 ``--release 1.1`` writes every case in release 1.1 formats, the slot number
 of the first slot being 14, which the release 1.1 sources take. A release
 1.1 case adds ``events.hex``, one disturbance a line, and words 15 to 28 to
@@ -195,6 +196,9 @@ only). ``model/gen_cases.py`` gives the encoding.
 | cut_middle_inverse | 2 of 4   | inverse cuts at beats 1, 4 (twice) and 8,    | nothing                            |
 |                    |          | sent again                                   |                                    |
 +--------------------+----------+----------------------------------------------+------------------------------------+
+| lost_middle_inverse| 2 of 4   | inverses of groups 0 and 2 lost whole, so    | groups 0 and 2 and their tones     |
+|                    |          | groups 1 and 3 come next; nothing sent again |                                    |
++--------------------+----------+----------------------------------------------+------------------------------------+
 | reset_gram         | 3 of 4   | upstream core reset after group 1 beat 9     | groups 1 and 2 and every tone      |
 +--------------------+----------+----------------------------------------------+------------------------------------+
 | reset_solve        | 3 of 4   | upstream core reset after the Gram step      | every tone                         |
@@ -219,7 +223,8 @@ compared in ``tlast`` and ``tuser`` only.
 The model's checks add, for release 1.1: every Gram cut on beats 1 to 17 and
 every inverse cut on beats 1 to 8 at the tail, a middle node and the head,
 sent again, gives exactly the undisturbed sums, inverses, filters and outputs;
-in the ten cases and 38 further reset points, every unmarked beat equals the
+in the ten reset and cut cases, in ``lost_middle_inverse`` and in 38 further
+reset points, every unmarked beat equals the
 undisturbed run, no local group enters a sum twice, every unflagged group has
 the undisturbed inverse and filter, and the second slot equals the
 undisturbed run; and the undisturbed release 1.1 chain equals the release 1.0

@@ -369,6 +369,20 @@ about 16 s after a build of about 4 minutes.
 +------------------------------------+------------------------------------------------------+
 | ``cuts``                           | the four cut cases of the model                      |
 +------------------------------------+------------------------------------------------------+
+| ``cuts``, case                     | a middle node whose downstream neighbour lost the    |
+| ``lost_middle_inverse``            | inverses of groups 0 and 2 whole and passes the      |
+|                                    | next group on. Groups 1 and 3 must each flag the     |
+|                                    | group before them with no retry window open. up_tx   |
+|                                    | carries groups 1 and 3 only, the tones of groups 0   |
+|                                    | and 2 are marked, and EVENTS ends with TONE_MISSING  |
+|                                    | and GROUP_INCOMPLETE set and FRAMING and             |
+|                                    | WAIT_LIMIT clear. With the later-group verdict of    |
+|                                    | the chain adder (``dn_verdict_skip``) held at 0 the  |
+|                                    | slot stalls on group 1: seeds 1 to 40 fail, and the  |
+|                                    | other four cases of ``cuts`` pass on every one. The  |
+|                                    | patched RTL passes on seeds 1 to 40. The run grows   |
+|                                    | from 14.8 to 17.5 us of simulated time               |
++------------------------------------+------------------------------------------------------+
 | ``chain_resets``                   | the six reset cases of the model                     |
 +------------------------------------+------------------------------------------------------+
 | ``wait_limit``                     | each of the three waits given up at the limit        |
@@ -383,6 +397,15 @@ about 16 s after a build of about 4 minutes.
 Every run that is not meant to reach the wait limit ends with EVENTS bit 8
 clear. A comma list runs every test from its own reset, also after a failure,
 and prints ``CASE <name> PASS`` or ``FAIL`` before the final line.
+
+Before ``lost_middle_inverse``, the mutant check on the patched sources kept
+``dn_verdict_skip`` held in reset as a survivor in control logic. In
+``cut_head_inverse`` the later group comes after a cut, and without the verdict
+the end of the 4,096-cycle retry window flags the cut group instead, with the
+same beats and events a few microseconds later. The new case loses whole
+packets, so no window is open and only the verdict lets the node go on. With
+it the sign-off mutant check caught 26 of 30 (86.7%) and 20 of 20 in control
+logic. The four survivors are those of release 1.0 (below).
 
 ``make eco-cases`` runs each of the model's ten cases in a run of its own, on
 the patched RTL and on release 1.0's RTL with only the bench patch applied.
@@ -457,6 +480,10 @@ Points the specification leaves open, and how the bench treats them:
   and passing on its stale inverses upstream would miss no contribution;
   the bench holds the node to the specification's rule that they are held
   and dropped.
+- No latency is given for acting on a later inverse group, and after a cut
+  the end of the retry window gives the same outcome. The bench checks the
+  later group only where no window is open. A later group is not among the
+  causes of FRAMING, so ``lost_middle_inverse`` requires FRAMING clear.
 - A WAIT_LIMIT write is clamped in its field, [4:0]; only values 0 to 31 and
   all ones were written.
 - What becomes of core events that come while ``rst_ahb_n`` is asserted is

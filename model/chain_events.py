@@ -187,8 +187,11 @@ class Link:
 
     def disturbed(self, packet, cut):
         k = cut.beat
-        if not 1 <= k <= LAST_NUMBER[self.kind]:
+        if not 0 <= k <= LAST_NUMBER[self.kind]:
             raise ValueError(f"cut at beat {k}")
+        # A cut at beat 0 loses the whole packet on the link, so no beat of it arrives.
+        if k == 0:
+            return packet.beats * cut.retry
         return packet.beats[:k] + model.abort_beats(self.kind, k) + packet.beats * cut.retry
 
 

@@ -81,6 +81,11 @@ CASES = [
 # - cut_middle_inverse: up_tx passes each cut inverse packet on with abort
 #   beats, then the packet sent again, and drops the second copy of group 1.
 #   Nothing is marked.
+# - lost_middle_inverse: the inverses of groups 0 and 2 never arrive, because
+#   the downstream node lost them whole and passes the next group on. Groups 1
+#   and 3 each flag the group before them at once, with no cut and no retry
+#   window open, and up_tx passes only groups 1 and 3 on. The tones of groups
+#   0 and 2 are marked and their data is not compared.
 # - reset_gram: dn_tx closes group 1 with abort beats at beat 10. When the
 #   upstream node's next slot arrives, groups 1 and 2 are sent alone (local)
 #   and marked, and so is every tone of the slot. Inverses of groups 1 and 2
@@ -115,6 +120,9 @@ RECOVERY_CASES = [
          disturbances=(Disturbance("inverse_cut", group=0, beat=1, retry=1),
                        Disturbance("inverse_cut", group=1, beat=4, retry=2),
                        Disturbance("inverse_cut", group=2, beat=8, retry=1))),
+    Case("lost_middle_inverse", 121, nodes=4, position=2, groups=4, symbols=1, release="1.1", first_slot=14,
+         disturbances=(Disturbance("inverse_cut", group=0, beat=0, retry=0),
+                       Disturbance("inverse_cut", group=2, beat=0, retry=0))),
     Case("reset_gram", 115, nodes=4, position=3, groups=3, symbols=1, slots=2, release="1.1", first_slot=15,
          disturbances=(Disturbance("reset_up", step="gram", group=1, beat=9),)),
     Case("reset_solve", 116, nodes=4, position=3, groups=3, symbols=1, slots=2, release="1.1", first_slot=15,
@@ -154,8 +162,9 @@ def write_hex(path, lines):
 #                before the reset, or the last inverse group that the reset
 #                node passed on before it
 #   digits 4-5   beat: the first beat that a cut drops (abort beats follow up
-#                to the last beat), or the last Gram or data beat sent before
-#                the reset
+#                to the last beat; a cut at beat 0 loses the whole packet on
+#                the link, with no abort beat), or the last Gram or data beat
+#                sent before the reset
 #   digits 6-9   tone: the last tone of the slot sent before a reset in the
 #                data step, counted over the slot
 #

@@ -595,6 +595,19 @@ def test_cut_without_retry_marks_what_it_misses():
         assert sum(chain.nodes[chain.position].records[0].incomplete) == 1
 
 
+def test_lost_inverse_is_flagged_by_the_next_group():
+    case = next(case for case in gen_cases.RECOVERY_CASES if case.name == "lost_middle_inverse")
+    chain = run_chain(case, case.disturbances)
+    clean = run_chain(case, [])
+    counted = run_chain(case, case.disturbances, indicator_gram(case))
+    assert_marks_cover_missing(chain, clean, counted)
+    node = chain.nodes[chain.position]
+    assert node.records[0].incomplete == [True, False, True, False]
+    assert node.events & (chain_events.EVENT_WAIT_LIMIT | chain_events.EVENT_FRAMING) == 0
+    sent = [chain_events.inverse_fields(packet.beats[0])[1] for packet in packets(slot_part(node, "up_tx", 0))]
+    assert sent == [1, 3]
+
+
 def test_downstream_reset_reaches_the_head():
     case = next(case for case in gen_cases.RECOVERY_CASES if case.name == "reset_downstream")
     chain = run_chain(case, case.disturbances)
