@@ -1,4 +1,4 @@
-Runs 26 to 40: the release 1.1 ECO
+Runs 26 to 42: the release 1.1 ECO
 ==================================
 
 The ECO carries release 1.1's RTL into release 1.0's routed database (run 25's
@@ -574,3 +574,52 @@ were run alone on run 40's layout (``--only``, figures in the README).
 |                               |                   | flops outside the |
 |                               |                   | chains)           |
 +-------------------------------+-------------------+-------------------+
+
+Run 42: smaller cells for the utilization
+-----------------------------------------
+
+The ECO layout holds 30,467 um2 of cells, taps and macros in a core of
+236.63 x 228.42 um, 56.4%; the limit of 56% allows 30,268 um2, and release
+1.0 uses 30,060. By the layout's change against release 1.0's final DEF the
+ECO adds 1,710 um2 and removes 1,303 um2. The netlist edit alone (stage 13)
+adds 1,522 um2 of cells for the 1,303 that it sweeps, 219 um2 net, which
+already exceeds release 1.0's headroom of 209 um2. Repair then adds 102 um2
+on placement (1,388 buffers, 421 inverters) and 87 um2 on global routes
+(1,055 buffers, 258 inverters). The stages added no cell after the detailed
+route.
+
+Three trials took stage 15 of run 41's flow (the placed database, the
+incremental global route and the congested box unchanged) at 4 threads,
+and stopped before the detailed route. The old cells that a resize there
+would cost no rerouted net are those whose every signal net is taken out
+anyway: 26,768 cells, registers, clock gates and taps left out.
+
++-------------------------------------+----------------+---------+------------+-----------+
+| trial (after the repair on global   | cells resized  | old     | area       | setup SS  |
+| routes, setup margin 20 ps)         | (up, down)     | cells   | (um2)      | func_fast |
++=====================================+================+=========+============+===========+
+| before                              |                |         | 30,467.4   | +20.9 ps  |
++-------------------------------------+----------------+---------+------------+-----------+
+| power recovery, old cells locked    | 693 (371, 322) | 0       | 30,466.3   | +20.9 ps  |
++-------------------------------------+----------------+---------+------------+-----------+
+| slack spent on area in a sizing     | 1,716 (1,373,  | 0       | 30,481.6   | +20.9 ps  |
+| round, old cells locked             | 343)           |         |            |           |
++-------------------------------------+----------------+---------+------------+-----------+
+| the same with the 26,768 old cells  | 2,377 (1,890,  | 830     | 30,489.7   | +20.9 ps  |
+| unlocked                            | 487)           | resized,|            |           |
+|                                     |                | 372     |            |           |
+|                                     |                | moved   |            |           |
++-------------------------------------+----------------+---------+------------+-----------+
+
+The resizer does not resize a locked cell, and it spends the slack on power
+and on the near misses rather than on area, so every trial grew the area.
+Unlocked, it also moved 372 old cells, which the frozen placement forbids.
+
+An upper bound shows that no downsizing reaches the limit. Release 1.0's
+logic cells outside the clock trees cover 7,683 um2; with every one of them
+at the smallest cell of its function and threshold voltage the area would
+fall by 240 um2 at most (127 um2 in inverters, 84 um2 in buffers), against
+the 199 um2 needed, and most of those sizes were set by the repairs for
+slew and setup. The utilization stays open, and its cause is the patch's
+netlist: its new logic is 17% larger than the logic it replaces. Nothing
+of these trials was committed.

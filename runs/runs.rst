@@ -156,6 +156,10 @@ placer; utilization is that area over the core.
 |     | the release 1.1      | shift       | +3,346 | 0     | +13.7  |          |     |                |                          |
 |     | layout               |             |        |       |        |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 42  | ECO sizing trials at | func_fast   | +20.9  | 0     | +15.0  | n/a      | n/a | 30,466 to      | release 1.1 ECO          |
+|     | global route, for    |             | (GR)   |       | (GR)   |          |     | 30,490, 56.4%  |                          |
+|     | area                 |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
