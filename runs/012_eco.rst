@@ -1,4 +1,4 @@
-Runs 26 to 42: the release 1.1 ECO
+Runs 26 to 44: the release 1.1 ECO
 ==================================
 
 The ECO carries release 1.1's RTL into release 1.0's routed database (run 25's
@@ -623,3 +623,26 @@ the 199 um2 needed, and most of those sizes were set by the repairs for
 slew and setup. The utilization stays open, and its cause is the patch's
 netlist: its new logic is 17% larger than the logic it replaces. Nothing
 of these trials was committed.
+
+Run 43: more route rounds without the box
+-----------------------------------------
+
+Run 37 took out no old wires and stopped after three route rounds at 896
+violations, falling. Run 43 repeated it on run 41's placed database with up
+to eight rounds, each taking out the wires of the nets that the last round's
+violations name, at 4 threads. Setup at global route after the repair was
++21.4 ps (func_fast, SS), hold +15.0 ps at FF.
+
+::
+
+    Incremental routing of 23246 nets left an overflow of 7780.
+    detailed route round 1: 2555 violations     routing 1129 nets again
+    detailed route round 2: 10070 violations    routing 2579 nets again
+    detailed route round 3: 749 violations      routing 454 nets again
+    detailed route round 4: 10823 violations    routing 2458 nets again
+    detailed route round 5: 5119 violations     routing 1837 nets again
+
+Each round that takes nets out leaves their routes to an incremental global
+route that overflows again (4,807 to 6,502 tracks), and the next detailed
+route starts far from clean, so the count swings instead of falling. We
+stopped it in round 6 after 52 minutes. The box of run 35 stays.

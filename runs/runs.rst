@@ -160,6 +160,11 @@ placer; utilization is that area over the core.
 |     | global route, for    |             | (GR)   |       | (GR)   |          |     | 30,490, 56.4%  |                          |
 |     | area                 |             |        |       |        |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 43  | ECO route trial, no  | func_fast   | +21.4  | 0     | +15.0  | 7,780    | 5119| 23,945 nets    | release 1.1 ECO          |
+|     | old wires, eight     |             | (GR)   |       | (GR)   | (incr.)  |     | and 8,457 in   |                          |
+|     | rounds (stopped in   |             |        |       |        |          |     | rounds         |                          |
+|     | the sixth)           |             |        |       |        |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
