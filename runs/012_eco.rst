@@ -575,6 +575,47 @@ were run alone on run 40's layout (``--only``, figures in the README).
 |                               |                   | chains)           |
 +-------------------------------+-------------------+-------------------+
 
+Run 41: make signoff again, with the bench of 4578a84
+-----------------------------------------------------
+
+One call of ``make signoff SIGNOFF_JOBS=8`` from a clean clone at commit
+``f71c540`` (flow as in run 40, bench of ``4578a84``), in about 2 h 35 min on
+15 cores, with other runs beside it for part of the time. Release 1.0 ended
+SIGNOFF PASS again (28 checks, 53 min), with its recorded figures unchanged.
+The ECO's stages gave the same layout as run 40 (16,284 cells added, 12,187
+removed, 54,062 nets rerouted, 15,177.4 um2 of cells), and the project's own
+checks gave run 40's figures: all pass but utilization, 56.4%. The sign-off
+command on the ECO's configuration ended SIGNOFF OPEN with 28 checks passed
+and only the goals open, on nets rerouted.
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  mutants      2 of 2 items passed     (26 of 30, 19 of 20 in control)
+    OPEN  goals        7 of 8 items passed
+            fail nets_rerouted: 54062 (at most 26000)
+    SIGNOFF OPEN lyonnesse_deq_eco (not signed off): 28 passed; open: goals
+
++-----------+----------------+----------------+----------------+
+| mode      | SS setup, hold | TT setup, hold | FF setup, hold |
++===========+================+================+================+
+| func_fast | +36.7, +33.7   | +235.8, +22.5  | +313.1, +12.8  |
++-----------+----------------+----------------+----------------+
+| func_slow | +548.2, +33.7  | +702.3, +22.5  | +787.9, +12.8  |
++-----------+----------------+----------------+----------------+
+| shift     | +3,380.6,      | +3,889.8,      | +4,173.4,      |
+|           | +33.7          | +22.5          | +12.8          |
++-----------+----------------+----------------+----------------+
+
+The figures at SS, the hold figures and those of func_slow and shift equal
+the ones recorded for run 40; the func_fast setup figures at TT and FF
+recorded for run 40 (+228.4 and +301.5 ps) are lower than this call's, on a
+layout with the same cell counts, and we did not trace them. The bench's
+slow-mode pass-through reads 27.93 ns (run 40 and release 1.0: 25.37 ns,
+goal 32 ns) with the bench that reads ID before it configures the node; the
+cause of the change was not traced. Power at TT on the workload is 83.9 mW.
+
 Run 42: smaller cells for the utilization
 -----------------------------------------
 

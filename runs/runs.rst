@@ -156,6 +156,10 @@ placer; utilization is that area over the core.
 |     | the release 1.1      | shift       | +3,346 | 0     | +13.7  |          |     |                |                          |
 |     | layout               |             |        |       |        |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 41  | ECO again in one     | func_fast   | +28.7  | 0     | +13.7  | 7,780    | 0   | 30,467, 56.4%  | release 1.1 ECO          |
+|     | make signoff, bench  | func_slow   | +525.7 | 0     | +13.7  | (incr.)  |     |                |                          |
+|     | of 4578a84           | shift       | +3,346 | 0     | +13.7  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 | 42  | ECO sizing trials at | func_fast   | +20.9  | 0     | +15.0  | n/a      | n/a | 30,466 to      | release 1.1 ECO          |
 |     | global route, for    |             | (GR)   |       | (GR)   |          |     | 30,490, 56.4%  |                          |
 |     | area                 |             |        |       |        |          |     |                |                          |
@@ -182,13 +186,14 @@ Runs 26 to 40 are the release 1.1 ECO on run 25's layout (record of the
 release 1.1 ECO): their area column counts the ECO's new cells or gives
 the floorplan check's cell area and utilization, the overflow of runs 27,
 28 and 33 to 35 is that of the incremental global route (for runs 33 to 35
-after the congested box is routed again; for run 40 before it), and the figures marked GR are at
+after the congested box is routed again; for runs 40, 41 and 43 before it), and the figures marked GR are at
 global route. Run 26 used a three-line test change; runs 27 to 29 an
 earlier RTL patch than the one committed. Run 32's layout is routed but
 wrong: its change list took 246 changed endpoints for unchanged. Runs 36
-to 39 are trials of the ECO's route stage on run 35's placement, none of
-them routed; their DRC column is the detailed route's count when it
-ended or was stopped.
+to 39 are trials of the ECO's route stage on run 35's placement, and run
+43 on run 41's, none of them routed; their DRC column is the detailed
+route's count when it ended or was stopped. Run 42's trials stopped before
+the detailed route; its area column gives the range of their cell areas.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run,
 written by the sign-off command itself (``make signoff
