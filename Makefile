@@ -71,10 +71,12 @@ ECO_PATCHES  ?= eco/bench.patch eco/rtl.patch
 ECO_CONFIG   := signoff/$(TOP)_eco.toml
 ECO_CASES    := cut_tail cut_middle cut_head_inverse cut_middle_inverse reset_gram reset_solve \
                 reset_return reset_tail_gram reset_downstream reset_data
-ECO_CASE_RUNS = $(foreach case,$(ECO_CASES),+test=case:$(case))
 # The fault of these reset points lies in the reset node upstream, so release
-# 1.0 already gives the model's outputs at the node of the case.
+# 1.0 already gives the model's outputs at the node of the case. The bench
+# runs of ECO_OWN_RESETS put the node under test in the reset node's place.
 ECO_CASES_10_PASS := reset_solve reset_return reset_data
+ECO_OWN_RESETS    := own_reset_solve own_reset_return
+ECO_CASE_RUNS      = $(foreach case,$(ECO_CASES),+test=case:$(case)) $(foreach test,$(ECO_OWN_RESETS),+test=$(test))
 
 .PHONY: eco-tree eco-function eco-cases
 # The copy is made in a staging folder and then synchronized by content, so
@@ -98,10 +100,10 @@ eco-tree:
 eco-function: eco-tree
 	signoff run $(ECO_CONFIG) -D tree=$(ECO_TREE) --only lock,design,bench -j 8 --out build/signoff/eco_function
 
-# Each new case in a run of its own, on the patched RTL and on release 1.0's
-# RTL with only the bench patch applied. Every case must pass on the first.
-# On the second every case must fail, except those of ECO_CASES_10_PASS,
-# which must pass.
+# Each new case, and each run of ECO_OWN_RESETS, in a run of its own, on the
+# patched RTL and on release 1.0's RTL with only the bench patch applied.
+# Every run must pass on the first. On the second every run must fail,
+# except the cases of ECO_CASES_10_PASS, which must pass.
 eco-cases:
 	$(MAKE) eco-tree ECO_TREE=$(ECO_DIR)/cases11 ECO_RUNS="$(ECO_CASE_RUNS)"
 	$(MAKE) eco-tree ECO_TREE=$(ECO_DIR)/cases10 ECO_PATCHES=eco/bench.patch ECO_RUNS="$(ECO_CASE_RUNS)"
@@ -109,7 +111,8 @@ eco-cases:
 	-signoff run $(ECO_CONFIG) -D tree=$(ECO_DIR)/cases10 --only bench -j 8 --out build/signoff/eco_cases10
 	python3 scripts/expect_bench.py build/signoff/eco_cases11/report.json
 	python3 scripts/expect_bench.py build/signoff/eco_cases10/report.json \
-	  $(foreach case,$(filter-out $(ECO_CASES_10_PASS),$(ECO_CASES)),--fail case:$(case))
+	  $(foreach case,$(filter-out $(ECO_CASES_10_PASS),$(ECO_CASES)),--fail case:$(case)) \
+	  $(foreach test,$(ECO_OWN_RESETS),--fail $(test))
 
 # SWITCHING RESULTS OF THE ECO
 # The switch runs of the patched copy (its RTL and bench), on its RTL, the

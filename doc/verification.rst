@@ -465,7 +465,11 @@ after its Gram step, with none or part of the slot's inverses returned and
 the rest still offered. On release 1.0 both fail on the stale inverses
 (``up_tx passed on 18 inverse beats of the slot, but only 0 were taken on
 dn_rx before rst_core_n``, then 192 ``dn_tx`` beats of the next slot
-differ); on the patched RTL both pass, on seeds 1 to 45 as well.
+differ); on the patched RTL both pass, on seeds 1 to 45 as well. ``make
+eco-cases`` runs both beside the ten cases and requires them to fail on
+release 1.0 and to pass on the patched RTL; it did so at the commit that
+added them to it (12 of 12 pass on the patched RTL; on release 1.0 the two
+runs and seven cases fail, three cases pass).
 
 Points the specification leaves open, and how the bench treats them:
 
