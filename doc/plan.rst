@@ -899,6 +899,8 @@ beats, as in release 1.0. If the next inverse packet has the same slot and
 group and begins within the retry window, it is the group sent again, and it
 rewrites every entry of the group, which is safe because an inverse is stored
 and not summed. A later group, or the end of the window, flags the cut one.
+A later group does so when its beat 0 is checked, without waiting for the
+window to end.
 
 No node of release 1.1 sends a packet again by itself. A group is sent again
 only by a neighbour that does so on its own, such as a link layer with

@@ -484,8 +484,9 @@ Points the specification leaves open, and how the bench treats them:
   and passing on its stale inverses upstream would miss no contribution;
   the bench holds the node to the specification's rule that they are held
   and dropped.
-- No latency is given for acting on a later inverse group, and after a cut
-  the end of the retry window gives the same outcome. The bench checks the
+- The specification has a later inverse group flag the cut one when its
+  beat 0 is checked, and after a cut the end of the retry window gives the
+  same outcome later, which the bench does not time. The bench checks the
   later group only where no window is open. A later group is not among the
   causes of FRAMING, so ``lost_middle_inverse`` requires FRAMING clear.
 - A WAIT_LIMIT write is clamped in its field, [4:0]; only values 0 to 31 and
