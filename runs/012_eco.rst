@@ -609,9 +609,11 @@ and only the goals open, on nets rerouted.
 +-----------+----------------+----------------+----------------+
 
 The figures at SS, the hold figures and those of func_slow and shift equal
-the ones recorded for run 40; the func_fast setup figures at TT and FF
-recorded for run 40 (+228.4 and +301.5 ps) are lower than this call's, on a
-layout with the same cell counts, and we did not trace them. The bench's
+the ones recorded for run 40. For func_fast setup at TT and FF, run 40's
+record gave +228.4 and +301.5 ps: those are the report's figures
+(``setup_slack_func_fast_TT_ns``, ``..._FF_ns``), while the table gives the
+slack check's items, +235.8 and +313.1 ps, and both stand in the same report
+of run 44 as well. We did not find why the two differ. The bench's
 slow-mode pass-through reads 27.93 ns (run 40 and release 1.0: 25.37 ns,
 goal 32 ns) with the bench that reads ID before it configures the node; the
 cause of the change was not traced. Power at TT on the workload is 83.9 mW.
@@ -687,3 +689,46 @@ Each round that takes nets out leaves their routes to an incremental global
 route that overflows again (4,807 to 6,502 tracks), and the next detailed
 route starts far from clean, so the count swings instead of falling. We
 stopped it in round 6 after 52 minutes. The box of run 35 stays.
+
+Run 44: make signoff with the current bench
+-------------------------------------------
+
+One call of ``make signoff SIGNOFF_JOBS=8`` from a clean clone at commit
+``188b627``, in about 2 h 30 min with other runs beside it. Its bench holds
+the case ``lost_middle_inverse`` in ``cuts``, and the unit benches hold the
+new store clock check and solver case (not run by the sign-off command).
+Release 1.0 ended SIGNOFF PASS (28 checks) with its recorded figures. The
+ECO layout is run 41's, its final DEF byte for byte, with every figure of the frozen check, the own
+checks and the sign-off command (16,284 cells added, 12,187 removed, 54,062
+nets rerouted, the slack table of run 41), and its own checks pass but
+utilization (56.4%). The ECO's sign-off ended SIGNOFF OPEN with 28 checks
+passed and only the goals open, on nets rerouted.
+
+::
+
+    PASS  mutants      2 of 2 items passed     (26 of 30, 20 of 20 in control)
+    PASS  coverage     3 of 3 items passed     (98.5% lines, 96.9% branches)
+    OPEN  goals        7 of 8 items passed
+            fail nets_rerouted: 54062 (at most 26000)
+    SIGNOFF OPEN lyonnesse_deq_eco (not signed off): 28 passed; open: goals
+
+The survivors are the four of release 1.0: deq_mac_array.sv:671,
+deq_rst_sync.sv:27, deq_solver.sv:233 and deq_icg.sv:9. ``runs/signoff.csv``
+holds this call's figures.
+
++-----------------------------+-------------+-------------+
+| figure (sign-off command)   | run 40      | run 44      |
++=============================+=============+=============+
+| checks passed, verdict      | 27, OPEN    | 28, OPEN    |
+|                             | (goals,     | (goals)     |
+|                             | mutants)    |             |
++-----------------------------+-------------+-------------+
+| mutants caught, all and     | 25 of 30,   | 26 of 30,   |
+| control                     | 19 of 20    | 20 of 20    |
++-----------------------------+-------------+-------------+
+| slow pass-through (ns)      | 25.37       | 27.93       |
++-----------------------------+-------------+-------------+
+| power at TT (mW, estimate)  | 84.0        | 83.9        |
++-----------------------------+-------------+-------------+
+| nets rerouted               | 54,062      | 54,062      |
++-----------------------------+-------------+-------------+

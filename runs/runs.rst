@@ -169,6 +169,10 @@ placer; utilization is that area over the core.
 |     | rounds (stopped in   |             |        |       |        |          |     | rounds         |                          |
 |     | the sixth)           |             |        |       |        |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 44  | ECO again in one     | func_fast   | +28.7  | 0     | +13.7  | 7,780    | 0   | 30,467, 56.4%  | release 1.1 ECO          |
+|     | make signoff, current| func_slow   | +525.7 | 0     | +13.7  | (incr.)  |     |                |                          |
+|     | bench                | shift       | +3,346 | 0     | +13.7  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -186,7 +190,7 @@ Runs 26 to 40 are the release 1.1 ECO on run 25's layout (record of the
 release 1.1 ECO): their area column counts the ECO's new cells or gives
 the floorplan check's cell area and utilization, the overflow of runs 27,
 28 and 33 to 35 is that of the incremental global route (for runs 33 to 35
-after the congested box is routed again; for runs 40, 41 and 43 before it), and the figures marked GR are at
+after the congested box is routed again; for runs 40, 41, 43 and 44 before it), and the figures marked GR are at
 global route. Run 26 used a three-line test change; runs 27 to 29 an
 earlier RTL patch than the one committed. Run 32's layout is routed but
 wrong: its change list took 246 changed endpoints for unchanged. Runs 36
