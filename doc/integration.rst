@@ -540,8 +540,8 @@ pins:
 
 - The front end must drive the slot number on ``fe_tuser[5:2]`` of the
   slot-mark beat: a running slot count modulo 16, one more for every slot. A
-  number out of sequence raises FRAMING and marks every beat of that slot,
-  so a tied value marks every slot.
+  number out of sequence raises FRAMING and, in a chain, marks every beat of
+  that slot, so a tied value marks every slot.
 - Every node of a chain must be of the same release. Software can read the
   ID register (0x4C44_5111 in release 1.1).
 - ``WAIT_LIMIT`` (0x030) sets the wait for a neighbour, 2^n clk_core cycles

@@ -158,6 +158,7 @@ A write to a read-only register gets OKAY and is ignored. Every address from
 |        |             |      | (release 1.1)                              |
 +--------+-------------+------+--------------------------------------------+
 | 0x004  | ROLE        | RW   | [1:0] 0 middle, 1 head, 2 tail, 3 single   |
+|        |             |      | (reset 0)                                  |
 +--------+-------------+------+--------------------------------------------+
 | 0x008  | GROUPS      | RW   | [6:0] groups a slot, 1 to 64 (reset 64)    |
 +--------+-------------+------+--------------------------------------------+
@@ -165,9 +166,10 @@ A write to a read-only register gets OKAY and is ignored. Every address from
 |        |             |      | (reset 13)                                 |
 +--------+-------------+------+--------------------------------------------+
 | 0x010  | NOISE_VAR   | RW   | [31:0] noise variance, units of 2^-22      |
+|        |             |      | (reset 0)                                  |
 +--------+-------------+------+--------------------------------------------+
-| 0x014  | PIVOT_FLOOR | RW   | [31:0] pivot floor, as the solver          |
-|        |             |      | specification defines it                   |
+| 0x014  | PIVOT_FLOOR | RW   | [31:0] pivot floor, unsigned, as the       |
+|        |             |      | solver specification defines it (reset 0)  |
 +--------+-------------+------+--------------------------------------------+
 | 0x018  | SHIFTS      | RW   | [3:0] FILTER_SHIFT, [11:8] DATA_SHIFT      |
 |        |             |      | (reset 10 and 10)                          |

@@ -39,8 +39,8 @@ A slot runs through six steps. The numbers of cycles are for 4 MAC columns.
    chain adder reads the local group from the Gram bank, adds the upstream
    group beat by beat and sends the sum on ``dn_tx``. The head has no upstream
    and sends its local group. The tail writes the sum back over its local
-   group. An upstream group waits (``up_rx_tready`` low) until the local group
-   is complete.
+   group. The chain adder takes no beat of an upstream group until the local
+   group is complete.
 3. **Solve (tail only).** The solver reads each summed group, adds the noise
    variance to the diagonal, scales the group by one block exponent, factors
    it by fixed-point Cholesky with a pivot floor, inverts the factor and forms
@@ -361,10 +361,10 @@ step starts as soon as the Gram step ends.
 
 A head or middle node receives inverses on ``dn_rx`` alongside its Gram and
 data steps, because the tail returns the early groups while later ones are
-still travelling. ``dn_rx_tready`` stays low until the slot starts and after
-every inverse of the slot has arrived. The tail sends the solver's inverse
-packets on ``up_tx``. A single node neither sends nor receives chain packets.
-It only counts its local Gram groups.
+still travelling. The chain adder takes no inverse beat before the slot
+starts or after every inverse of the slot has arrived. The tail sends the
+solver's inverse packets on ``up_tx``. A single node neither sends nor
+receives chain packets. It only counts its local Gram groups.
 
 Gram step
 ~~~~~~~~~
@@ -380,8 +380,9 @@ Data step
 The local partial of the next expected tone is read from the alignment buffer
 ahead of time, so the add waits only for the upstream beat. The path from the
 receive FIFO's output register through one chain adder register to the
-transmit FIFO's input is two cycles. ``up_rx_tready`` is combinational from
-``dn_tx_tready`` and from the framing and tone checks of the waiting beat.
+transmit FIFO's input is two cycles. The chain adder drives ``core_rx_ready``
+of the upstream port combinationally from ``core_tx_ready`` of the downstream
+port and from the framing and tone checks of the waiting beat.
 
 Data tones are matched by the tone number in ``tuser[7:4]``. When an upstream
 tone is ahead of the expected local one by d (1 to 15, modulo 16), the d local
@@ -408,7 +409,9 @@ of kind 3 always breaks the framing.
 - A well-formed packet of a kind that the current step does not expect is
   consumed and dropped with one framing event. An upstream Gram packet in
   the data step is the exception described above.
-- An abort beat is dropped without an event and ends the packet.
+- An abort beat ends the packet. It and the abort beats that complete the
+  packet are dropped without an event. Any other abort beat with no packet
+  open is dropped, and whether it raises a framing event is free.
 
 A packet that is cut, by an abort beat or by a break, is handled by kind:
 
@@ -436,8 +439,11 @@ Chain ports
 Each chain port has a receive and a transmit FIFO of 8 words with Gray-coded
 pointers. A word is one beat of 137 bits (``tdata``, ``tuser`` and
 ``tlast``). The receive FIFO is followed by an output register in clk_core,
-and the transmit FIFO by one in the link clock. The unit testbench measured
-these latencies over six seeds at random clock phases:
+and the transmit FIFO by one in the link clock. ``up_rx_tready`` and
+``dn_rx_tready`` are high while the receive FIFO of their port has room. Up
+to 9 beats (8 in the FIFO and one in the output register) can therefore wait
+in a port for the chain adder. The unit testbench measured these latencies
+over six seeds at random clock phases:
 
 +-------------------------------------------------+-----------+-----------+
 | path                                            | fast mode | slow mode |
@@ -750,13 +756,14 @@ slot count modulo 16, one more for every slot. The other estimate beats'
 ``fe_tuser[5:2]`` are ignored. A slot number that is not one more than the
 last one raises FRAMING, except for the first slot after a core reset. The
 node then cannot trust its pairing for that slot, so it sends every Gram and
-data beat of the slot with the error mark.
+data beat of the slot with the error mark. A single node pairs nothing. It
+raises FRAMING and marks no tone.
 
 Slot numbers are compared modulo 16. A difference of 1 to 7 means later and
 one of 8 to 15 earlier. Neighbours stay within 7 slots (3.5 ms) of one
 another, because each node's front end holds at most a few slots of data.
-A front end that gives the same number to every slot (``fe_tuser[5:2]``
-tied) therefore gets every slot marked.
+In a chain, a front end that gives the same number to every slot
+(``fe_tuser[5:2]`` tied) therefore gets every slot marked.
 
 Chain beats
 ~~~~~~~~~~~
@@ -836,9 +843,10 @@ While the chain adder is idle, an upstream Gram packet waits, and upstream
 data tones are dropped, as in release 1.0. Data tones carry no number. They
 belong to the slot of the last upstream Gram beat 0 consumed on the stream,
 used or dropped. Tones of an earlier slot are dropped, with one framing event
-for each run of them. In the data step, a Gram packet of the same slot is a repeated group
-and is dropped, and one of a later slot ends the data step as in release
-1.0, with every pending local tone sent alone with the error mark.
+for each run of them. In the data step, a Gram packet of the same slot is a
+repeated group and is dropped, and one of an earlier slot is stale, as in the
+table. One of a later slot ends the data step as in release 1.0, with every
+pending local tone sent alone with the error mark.
 
 A group sent alone by a middle node is its local group. A group sent alone by
 the tail is what its Gram bank holds for it, which is its local group or,
@@ -862,8 +870,8 @@ way. A repeated group is dropped. For a later group h, the groups up to h - 1
 are flagged and counted as returned, and a middle node passes group h on. A
 packet of an earlier slot is dropped, and so is a packet of the node's slot
 once every inverse of the slot is in. A packet of a later slot flags the rest
-of the slot's groups and waits for the next slot. ``dn_rx_tready`` is
-therefore high from the slot's start until a packet of a later slot waits.
+of the slot's groups and waits for the next slot. The chain adder therefore
+takes inverse beats from the slot's start until a packet of a later slot waits.
 While the chain adder is idle, a packet whose slot is not later than the
 last slot that the node ran is dropped, and any other waits, as does every
 packet after a core reset until the first slot starts. A flagged group's
@@ -915,9 +923,11 @@ an upstream Gram beat, the data step's wait for an upstream tone, and the
 wait for the slot's inverses, which starts only when the node's own Gram step
 has ended. A counter runs only while the node needs that stream and could
 take a beat of it, so it stops while the node's own output is held back, and
-restarts at every beat consumed. The limit is 2^n cycles, with n from the
-``WAIT_LIMIT`` register (reset 21, that is 2.1 ms in fast mode and 4.3 ms in
-slow mode). At the limit the node gives up that stream for the slot:
+restarts at every beat consumed. The data step's counter runs only while a
+local tone waits for its upstream partner. The limit is 2^n cycles, with n
+from the ``WAIT_LIMIT`` register (reset 21, that is 2.1 ms in fast mode and
+4.3 ms in slow mode). At the limit the node gives up that stream for the
+slot:
 
 - Gram step: the rest of the slot's groups are sent alone with the error
   mark.

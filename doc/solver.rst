@@ -72,7 +72,7 @@ Load and scaling
 - Diagonal: ``re = sat32(G_ii.re + noise_var)``.
 - ``D`` is the largest such diagonal (0 if all are negative). The block
   scale is ``scale = max(bitlength(D), 1) - 30``, from -29 to 1, so the largest
-  diagonal lies in [2^29, 2^30).
+  diagonal lies in [2^29, 2^30].
 - Lower entry (j, i) of upper entry (i, j) is the conjugate:
   ``a_ji = (sat32(round(re, scale)), sat32(round(-im, scale)))``.
 - Pivot floor in working units:
@@ -81,7 +81,8 @@ Load and scaling
 The pivot floor register has the units of the Gram entries and of the noise
 variance (2^-22). A pivot ``d < f`` is replaced by ``f`` and flags the group.
 With the register at 0, f is one LSB, so only zero and negative pivots are
-clamped. A floor above the largest diagonal saturates at it.
+clamped. A floor above the largest diagonal saturates at it. A pivot above
+2^30 - 1 is taken as 2^30 - 1, without a flag.
 
 Inverse square root
 ~~~~~~~~~~~~~~~~~~~
