@@ -175,8 +175,8 @@ domain follows its reset pin.
 No order of release is required, because each reset alone is specified.
 The order changes only what software sees. After power-up,
 ``EVENTS.CORE_RESET`` is set only if the core reset outlasts the AHB reset
-by a few hclk cycles, and a core reset between an AHB reset and the next
-COMMIT loads the reset configuration. The transmit FIFOs are cleared only
+by a few hclk cycles, and in release 1.0 a core reset between an AHB reset
+and the next COMMIT loads the reset configuration. The transmit FIFOs are cleared only
 by their link resets, so both link resets must be applied at power-up.
 
 The testbench powers up in this order, with every clock running:
@@ -185,9 +185,13 @@ The testbench powers up in this order, with every clock running:
 2. ``rst_ahb_n`` released just after an hclk edge.
 3. ``rst_core_n`` and the link resets of the running ports released up to
    10 ns later. A port whose clock is stopped keeps its reset.
-4. The configuration written (ROLE to SHIFTS), then COMMIT, which reads 0
-   again once the core has taken it. With both core clocks running,
-   STATUS settles at 0x3C.
+4. Once COMMIT reads 0, after the core's reload at the end of its reset,
+   the configuration written (ROLE to SHIFTS, and WAIT_LIMIT in release 1.1),
+   then COMMIT, which reads 0 again once the core has taken it. With both
+   core clocks running, STATUS settles at 0x3C.
+5. The front end is started. In release 1.1 the core runs with the undefined
+   power-up content of the committed copy until that COMMIT, so the front
+   end must not send before it.
 
 Modes
 -----
@@ -551,8 +555,12 @@ pins:
 - ``EVENTS.GROUP_INCOMPLETE`` tells that a group's sum or inverse missed a
   contribution; its tones carry the error mark (``eq_tuser[7]`` at the
   tail).
-- After an AHB reset, a core reset reloads the last committed
-  configuration, and the front end takes no slot mark before that reload.
+- A core reset reloads the last committed configuration whatever the AHB
+  reset does around it, and the front end takes no slot mark before that
+  reload. After power-up the copy is undefined until the first COMMIT.
+- The front end takes no slot mark while a committed copy waits for the
+  core, so a COMMIT written to every node during one slot applies from the
+  next slot in each of them.
 - The ECO's 253 new flops without an asynchronous reset are scan flops in
   the chains of their clocks, each between two flops of release 1.0, so
   the scan ports, chain clocks and chain ends stay. The clk_core chains

@@ -195,13 +195,22 @@ A write to a read-only register gets OKAY and is ignored. Every address from
 
 The configuration registers (ROLE to SHIFTS, and WAIT_LIMIT in release 1.1) take effect in the core only
 through COMMIT. The core takes a committed copy at the next slot boundary,
-that is when it is idle, and keeps it through an AHB reset. A write to
-COMMIT while [0] reads 1 is ignored. After a core reset the registers send
-the last committed copy again, and the core takes it when it is idle.
-COMMIT[0] reads 1 during that reload too. In release 1.0 a core reset
-between an AHB reset and the next COMMIT loads the reset values. In release
-1.1 it reloads the last committed configuration, which the AHB reset leaves
-valid, and the front end takes no slot mark until that reload is done.
+that is when it is idle, and keeps it through an AHB reset. In release 1.1
+the front end takes no slot mark while a committed copy waits for the core,
+so the next slot runs with it even when it follows the last one at once. A
+COMMIT that reaches the core after the next slot mark has been taken is
+used from the slot after. A write to COMMIT while [0] reads 1 is ignored.
+After a core reset the registers send the last committed copy again, and
+the core takes it when it is idle. COMMIT[0] reads 1 during that reload too.
+In release 1.0 a core reset between an AHB reset and the next COMMIT loads
+the reset values. In release 1.1 a core reset reloads the last committed
+configuration whatever an AHB reset does before, during or after it, and the
+front end takes no slot mark until that reload is done. The copy has no
+reset, so after power-up it holds undefined values until the first COMMIT,
+and the core loads them as its reset ends. Software therefore waits for
+COMMIT[0] to read 0 after power-up, commits a configuration, and starts the
+front end only once that COMMIT has been taken (integration notes, section
+Resets).
 
 A CLK_SWITCH write is answered as the specification describes in its section
 "Clock mux and switching".

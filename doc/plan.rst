@@ -288,7 +288,11 @@ The inverse count comes from the chain adder, which clears it only when it
 starts the slot's Gram step. The sequencer therefore ignores the count until
 it has read 0 during the current pilot phase. Estimates of the next slot are
 taken only in the idle and pilot phases. ``STATUS.CORE_IDLE`` is the idle
-phase with the chain adder idle, registered. The clock enables of the stores
+phase with the chain adder idle, registered, and a committed configuration
+is taken only then. When the next slot follows at once, its pilot phase
+starts while the chain adder still ends the last data step, so the core is
+not idle between the two. In release 1.1 the front end therefore holds the
+next slot mark while a committed copy waits. The clock enables of the stores
 are registered from the next phase, so a store's clock runs from the first
 cycle of its phase.
 
@@ -405,7 +409,9 @@ of kind 3 always breaks the framing.
 
 - A beat that breaks the sequence is dropped, even if it is a beat 0, and so
   is every beat up to the next well-formed beat 0. Each break raises one
-  framing event.
+  framing event. In release 1.1 a ``dn_rx`` beat raises it when the chain
+  adder consumes the beat, in every step, after the slot's last inverse
+  too.
 - A well-formed packet of a kind that the current step does not expect is
   consumed and dropped with one framing event. An upstream Gram packet in
   the data step is the exception described above.
@@ -577,9 +583,10 @@ four-phase handshake. A started packet of kind 3 is completed by one beat with
 ``tlast``. Core writes reopen when the acknowledge has dropped, about four
 link cycles and five core cycles after the packet is complete.
 
-The registers keep the last committed configuration without a reset. A flag
-cleared by the AHB reset says whether it may be sent again after a core
-reset.
+The registers keep the last committed configuration without a reset. In
+release 1.0 a flag cleared by the AHB reset says whether it may be sent again
+after a core reset. Release 1.1 has no such flag (section Chain recovery,
+Resets).
 
 Floorplan
 ---------
@@ -989,13 +996,15 @@ break or no further beat. The groups lost with them are sent alone and
 flagged, at the next packet or at the wait limit, and tones are sent alone
 with the error mark as in release 1.0. The transmit FIFO refuses core writes
 while its link reset lasts, so no beat is lost on the core side. An AHB
-reset alone does not reach the chain. In release 1.1 the AHB reset no longer
-stops the registers from sending the last committed configuration again
-after a core reset, so a core reset after an AHB reset reloads the committed
-configuration, not the registers' reset values. After a core reset the front
-end also waits for that reload before it takes a slot mark. Two events in
-one slot are handled one after the other, because each leaves every node in
-one of the states above.
+reset alone does not reach the chain. In release 1.1 every core reset
+reloads the last committed configuration, whatever an AHB reset does before,
+during or after it, and the front end waits for that reload before it takes
+a slot mark. The copy has no reset and no validity flag, because no flop
+could tell two overlapping resets from power-up. After power-up the copy
+holds undefined values until the first COMMIT, and the core loads them as
+its reset ends, so software commits a configuration before the front end
+sends its first slot. Two events in one slot are handled one after the
+other, because each leaves every node in one of the states above.
 
 The chain is in step again at the first slot that every node starts after
 the last reset, because every packet is paired by its slot number. A node
@@ -1031,8 +1040,8 @@ Release 1.1 adds this state to the units, in clk_core.
 | unit                 | state                                               |
 +======================+=====================================================+
 | front-end input      | slot number of the slot in progress and of the last |
-|                      | slot (4 bits each, with a valid bit); a wait for    |
-|                      | the configuration reload after a core reset         |
+|                      | slot (4 bits each, with a valid bit); a hold of the |
+|                      | slot mark while a committed copy waits              |
 +----------------------+-----------------------------------------------------+
 | chain adder          | slot number of its slot; slot of the last upstream  |
 |                      | Gram beat 0 consumed, with a valid bit; the resume  |
@@ -1062,5 +1071,10 @@ Chain recovery) removes:
   number, so the chain cannot realign its groups.
 
 Each of the ten cases of these two limits passes on release 1.1's RTL and on
-the routed netlist of its ECO (runs 34 and 35), and fails on release 1.0
-(verification plan, section Release 1.1 bench).
+the routed netlist of its ECO. On release 1.0 seven of them fail, and the
+three whose fault lies in the reset node upstream pass (verification plan,
+section Release 1.1 bench).
+
+Release 1.0's RTL, as read, also takes a COMMIT written during a slot only at
+the first boundary at which the front end leaves a gap between slots.
+Release 1.1 holds the next slot mark instead (section Sequencer).

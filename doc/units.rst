@@ -38,7 +38,9 @@ Configuration and status
 ``cfg`` (type ``cfg_t``) is the committed configuration in clk_core, from
 ``deq_cfg_sync`` in ``deq_regs``. It changes only while ``core_idle`` is
 high. A core reset sets it to ``CFG_RESET`` until the reload from the
-registers arrives.
+registers arrives. In release 1.1 ``cfg_pending`` is high from the core reset
+until that reload, and while a committed copy waits for the core, and the
+front-end input holds the next slot mark meanwhile.
 
 +--------------------+------------------+-----------------------------------+
 | signal             | from             | meaning                           |
