@@ -365,8 +365,11 @@ step starts as soon as the Gram step ends.
 
 A head or middle node receives inverses on ``dn_rx`` alongside its Gram and
 data steps, because the tail returns the early groups while later ones are
-still travelling. The chain adder takes no inverse beat before the slot
-starts or after every inverse of the slot has arrived. The tail sends the
+still travelling. In release 1.0 the chain adder takes no inverse beat
+before the slot starts or after every inverse of the slot has arrived. In
+release 1.1 it consumes such beats from the first slot after a core reset on,
+and drops or keeps them by their slot number (section Chain recovery, Normal
+operation). The tail sends the
 solver's inverse packets on ``up_tx``. A single node neither sends nor
 receives chain packets. It only counts its local Gram groups.
 
