@@ -46,6 +46,10 @@ class Case:
 # The seed of tail_rounding was picked from 256 one-group tails because four
 # entries of its inverse round the other way when the imaginary part of a
 # complex product in the solver loses the carry into bit 8.
+#
+# The commit cases are single nodes whose slots the testbench plays one after
+# the other, each with its own configuration. A low case and the high case of
+# the same groups share their front-end stream and differ only in NOISE_VAR.
 CASES = [
     Case("workload_middle", 101, nodes=4, position=2, groups=4, symbols=2),
     Case("workload_tail", 102, nodes=4, position=4, groups=4, symbols=2, modulation="16qam", snr_db=25.0),
@@ -57,6 +61,20 @@ CASES = [
     Case("two_slots", 108, nodes=3, position=2, groups=2, symbols=1, slots=2, modulation="16qam"),
     Case("tail_groups", 109, nodes=3, position=3, groups=24, symbols=1, snr_db=30.0),
     Case("tail_rounding", 1227, nodes=2, position=2, groups=1, symbols=1),
+    Case("commit_low_1", 154, nodes=1, position=1, groups=1, symbols=1, noise_var=3000, filter_shift=5,
+         clock=CLOCK_SLOW),
+    Case("commit_high_1", 154, nodes=1, position=1, groups=1, symbols=1, noise_var=3000000, filter_shift=5,
+         clock=CLOCK_SLOW),
+    Case("commit_low_2", 154, nodes=1, position=1, groups=2, symbols=1, noise_var=3000, filter_shift=5,
+         clock=CLOCK_SLOW),
+    Case("commit_high_2", 154, nodes=1, position=1, groups=2, symbols=1, noise_var=3000000, filter_shift=5,
+         clock=CLOCK_SLOW),
+    Case("commit_low_3", 154, nodes=1, position=1, groups=3, symbols=1, noise_var=3000, filter_shift=5,
+         clock=CLOCK_SLOW),
+    Case("commit_high_3", 154, nodes=1, position=1, groups=3, symbols=1, noise_var=3000000, filter_shift=5,
+         clock=CLOCK_SLOW),
+    Case("commit_symbols", 154, nodes=1, position=1, groups=1, symbols=2, noise_var=3000, filter_shift=5,
+         clock=CLOCK_SLOW),
 ]
 
 
