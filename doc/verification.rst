@@ -348,6 +348,16 @@ about 16 s after a build of about 4 minutes.
 +------------------------------------+------------------------------------------------------+
 | ``switch``                         | as above                                             |
 +------------------------------------+------------------------------------------------------+
+| ``switch,overlapping_resets``      | a single node between slots in fast mode gets        |
+|                                    | ``rst_core_n`` and ``rst_ahb_n`` in 17 patterns      |
+|                                    | timed in hclk cycles: the core reset from cycle 2 to |
+|                                    | 6 with the AHB reset from 4 to 12, the core reset    |
+|                                    | starting 2 to 14 cycles before the AHB reset's       |
+|                                    | release (asserted first at odd leads), and three     |
+|                                    | close successions without overlap. The next slot,    |
+|                                    | offered at once, must have its slot mark taken       |
+|                                    | within 1 us and run exactly with no COMMIT written   |
++------------------------------------+------------------------------------------------------+
 | ``resets,own_resets,``             | each reset of the node alone in mid-traffic, with an |
 | ``own_reset_solve,``               | access in the first cycle after it: ``rst_up_n`` and |
 | ``own_reset_return``               | ``rst_dn_n`` in the Gram step and in the inverse     |
@@ -358,9 +368,24 @@ about 16 s after a build of about 4 minutes.
 +------------------------------------+------------------------------------------------------+
 | ``head_single``                    | as above                                             |
 +------------------------------------+------------------------------------------------------+
-| ``singular,rounding,ahb``          | ID, WAIT_LIMIT (reset 21, clamped to 10 to 24,       |
-|                                    | through COMMIT), ERROR from 0x034, EVENTS bits 8 and |
-|                                    | 9                                                    |
+| ``head_single,late_framing``       | at a head and at a middle node, once every inverse   |
+|                                    | of the slot is in, in the data step and again idle   |
+|                                    | after the slot: a kind 3 beat, a whole Gram packet   |
+|                                    | and lone inverse beats numbered 1 to 7 (one, drawn,  |
+|                                    | when idle) on ``dn_rx``, each raising FRAMING        |
+|                                    | exactly once with EVENTS cleared between them; both  |
+|                                    | slots exact                                          |
++------------------------------------+------------------------------------------------------+
+| ``singular,rounding,ahb,``         | ID, WAIT_LIMIT (reset 21, clamped to 10 to 24,       |
+| ``commit_boundary``                | through COMMIT), ERROR from 0x034, EVENTS bits 8 and |
+|                                    | 9. ``commit_boundary``: two single-node slots back   |
+|                                    | to back, with the registers of the second case and   |
+|                                    | COMMIT written after the first slot's fifth estimate |
+|                                    | beat (NOISE_VAR 3,000 to 3,000,000 at GROUPS 1, 2    |
+|                                    | and 3 in slow mode, GROUPS 3 to 1 and SYMBOLS 1 to 2 |
+|                                    | in fast mode). COMMIT must read 0 within 400 ns of   |
+|                                    | the second slot mark, and the second slot must run   |
+|                                    | exactly with the new configuration                   |
 +------------------------------------+------------------------------------------------------+
 | ``backpressure``                   | as above                                             |
 +------------------------------------+------------------------------------------------------+
@@ -368,6 +393,11 @@ about 16 s after a build of about 4 minutes.
 | the resets run with ``+seed=3``    |                                                      |
 +------------------------------------+------------------------------------------------------+
 | ``cuts``                           | the four cut cases of the model                      |
++------------------------------------+------------------------------------------------------+
+| ``cuts,overlapping_resets_slow``   | ``overlapping_resets`` from slow mode, with the      |
+|                                    | other order of assertion at each lead. A core reset  |
+|                                    | returns the core to clk_slow, so the two runs differ |
+|                                    | in the clock before and during the resets only       |
 +------------------------------------+------------------------------------------------------+
 | ``cuts``, case                     | a middle node whose downstream neighbour lost the    |
 | ``lost_middle_inverse``            | inverses of groups 0 and 2 whole and passes the      |
@@ -393,6 +423,32 @@ about 16 s after a build of about 4 minutes.
 |                                    | after software clears it (3 and 9 hclk cycles after  |
 |                                    | the reset), and the next slot exact                  |
 +------------------------------------+------------------------------------------------------+
+
+The bench configures a node as the integration notes' power-up order does: it
+waits for COMMIT to read 0 after the core's reload, then writes the
+configuration and COMMIT. On the patched RTL before the mend of these three
+behaviours (``eco/rtl.patch`` of commit ``28a00b5``) the four runs that hold
+``commit_boundary``, ``overlapping_resets``, ``overlapping_resets_slow`` and
+``late_framing`` fail at those tests and every other test passes:
+
+- ``commit_boundary``: ``commit_low_1 then commit_high_1 in slow mode:
+  COMMIT written in the first slot was not taken at the boundary before the
+  second slot mark``, then the second slot's equalized tones differ; the
+  GROUPS change then stalls, so the SYMBOLS change does not run.
+- ``overlapping_resets`` and ``_slow``: ``slot mark not taken within 1000 ns
+  of the resets (COMMIT reads 00000000, STATUS 0000003c)`` in 16 of 17
+  patterns in each mode. The one that passes has the AHB reset assert two
+  hclk cycles after the core reset's release.
+- ``late_framing``: every one of the 40 sends fails, the first with
+  ``FRAMING for a kind 3 beat on dn_rx after the last inverse, head node in
+  the data step``.
+
+With the mend the four tests pass (slot mark taken 20 to 40 ns after the
+resets), and the bench's twelve runs pass (19 of 19) in 19.0 s of
+simulation, against 15.0 s before. The register unit bench (in the RTL
+patch) holds every overlap and close succession of the two resets to a
+reload of the committed copy; on the RTL before the mend, with the port name
+changed back, it fails with 63 errors.
 
 Every run that is not meant to reach the wait limit ends with EVENTS bit 8
 clear. A comma list runs every test from its own reset, also after a failure,
@@ -489,6 +545,8 @@ Points the specification leaves open, and how the bench treats them:
   same outcome later, which the bench does not time. The bench checks the
   later group only where no window is open. A later group is not among the
   causes of FRAMING, so ``lost_middle_inverse`` requires FRAMING clear.
+- From when COMMIT[0] reads 1 after a core reset is not stated. The
+  register unit bench polls it from 8 hclk cycles after the release.
 - A WAIT_LIMIT write is clamped in its field, [4:0]; only values 0 to 31 and
   all ones were written.
 - What becomes of core events that come while ``rst_ahb_n`` is asserted is
