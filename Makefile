@@ -152,10 +152,30 @@ eco-switching: eco-tree
 ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 ECO_KEEP_FINAL   = -o $(ECO_LAYOUT_DIR)/final.def
 
+# RELEASE 1.1 IN TWO ECOS
+# Release 1.1 was first laid out from eco/rtl_base.patch. The mends of
+# eco/rtl.patch on top of it are a second ECO on that routed database, whose
+# new cells and nets take the prefix eco2_, so the first ECO's cells and wires
+# stay as they were routed.
+ECO_FIRST_TREE    := $(ECO_DIR)/tree_first
+ECO_FIRST_PATCHES := eco/bench.patch eco/rtl_base.patch
+ECO_FIRST_SYNTH   := $(ECO_DIR)/synth_first
+ECO_FIRST_LAYOUT  := $(ECO_DIR)/layout_first
+
+.PHONY: eco-layout-first eco-layout-mend
+eco-layout-first:
+	$(MAKE) eco-tree ECO_TREE=$(ECO_FIRST_TREE) ECO_PATCHES="$(ECO_FIRST_PATCHES)"
+	$(MAKE) eco-layout ECO_TREE=$(ECO_FIRST_TREE) ECO_SYNTH_DIR=$(ECO_FIRST_SYNTH) ECO_LAYOUT_DIR=$(ECO_FIRST_LAYOUT)
+
+eco-layout-mend: eco-layout-first eco-tree
+	$(MAKE) eco-layout ECO_BASE_DIR=$(ECO_FIRST_LAYOUT) ECO_OLD_NETLIST=$(ECO_FIRST_SYNTH)/$(TOP).v ECO_PREFIX=eco2_
+
 .PHONY: eco-signoff eco-frozen-current eco-reset-check eco-scan-enable eco-views eco-views-check
 eco-frozen-current: $(ECO_LAYOUT_DIR)/final.def
-	python3 scripts/eco_frozen.py --changes $(ECO_LAYOUT_DIR)/changes.json \
-	  --removed $(ECO_LAYOUT_DIR)/reports/eco_removed.txt --output $(ECO_LAYOUT_DIR)/frozen.toml
+	python3 scripts/eco_frozen.py \
+	  --changes $(ECO_FIRST_LAYOUT)/changes.json --removed $(ECO_FIRST_LAYOUT)/reports/eco_removed.txt \
+	  --changes $(ECO_LAYOUT_DIR)/changes.json --removed $(ECO_LAYOUT_DIR)/reports/eco_removed.txt \
+	  --output $(ECO_LAYOUT_DIR)/frozen.toml
 	cmp $(ECO_LAYOUT_DIR)/frozen.toml signoff/$(TOP)_eco.frozen.toml \
 	  || { echo "signoff/$(TOP)_eco.frozen.toml is not this ECO's list: see $(ECO_LAYOUT_DIR)/frozen.toml"; exit 1; }
 
@@ -166,7 +186,7 @@ eco-scan-enable:
 	$(MAKE) scan-enable-report LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
 # The run of the run records that the committed ECO stages repeat.
-ECO_RUN := run 40, release 1.1 ECO
+ECO_RUN := run 45, release 1.1 ECO
 
 eco-views:
 	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_RUN="$(ECO_RUN)" $(ECO_KEEP_FINAL)
@@ -175,7 +195,7 @@ eco-views-check:
 	$(MAKE) -j3 views-check LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(ECO_KEEP_FINAL)
 
 eco-signoff: eco-tree
-	$(MAKE) eco-layout
+	$(MAKE) eco-layout-mend
 	status=0; \
 	for target in eco-frozen-current eco-check eco-clocks eco-scan-shift eco-reset-check eco-scan-enable eco-views; do \
 	  $(MAKE) $$target || status=1; \

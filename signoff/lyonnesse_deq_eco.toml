@@ -13,13 +13,14 @@ synth = "build/eco/synth/lyonnesse_deq.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The ECO starts from release 1.0's routed layout. Its exceptions, in the
-# included file, are the cells that the ECO removed and the registers that it
-# added; every other cell keeps its place and its clock.
+# The ECO starts from release 1.0's routed layout and is laid out in two
+# ECOs, the second on the first's routed layout. Its exceptions, in the
+# included file, are the cells of release 1.0 that the ECOs removed and the
+# registers that they added; every other cell keeps its place and its clock.
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch replaces the logic of 2,871 changed endpoints (swept gates removed, new registers clocked from the tree's leaves); the rest of the layout stays as release 1.0 left it"
+reason = "the first ECO replaces the logic of 2,871 changed endpoints (swept gates removed, new registers clocked from the tree's leaves), and the second, on its routed layout, the endpoints that the mends change; the rest of the layout stays as release 1.0 left it"
 
 # Targets from the patch's size, set before the ECO run (runs/012_eco.rst,
 # run 33): its change list, with every cone that simulation found equal
