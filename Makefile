@@ -4,6 +4,13 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 .PHONY: all early
 all: synth
 
+# Release 1.1's layout is a second ECO on the routed database of its first
+# (section RELEASE 1.1 IN TWO ECOS), so the ECO rules start from there unless
+# told otherwise.
+ECO_BASE_DIR    := build/eco/layout_first
+ECO_OLD_NETLIST := build/eco/synth_first/$(TOP).v
+ECO_PREFIX      := eco2_
+
 # Synthesis comes first, because the other includes build on its netlist. The layout is optional.
 include tools/synth.mk
 include $(filter-out tools/synth.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
@@ -165,10 +172,11 @@ ECO_FIRST_LAYOUT  := $(ECO_DIR)/layout_first
 .PHONY: eco-layout-first eco-layout-mend
 eco-layout-first:
 	$(MAKE) eco-tree ECO_TREE=$(ECO_FIRST_TREE) ECO_PATCHES="$(ECO_FIRST_PATCHES)"
-	$(MAKE) eco-layout ECO_TREE=$(ECO_FIRST_TREE) ECO_SYNTH_DIR=$(ECO_FIRST_SYNTH) ECO_LAYOUT_DIR=$(ECO_FIRST_LAYOUT)
+	$(MAKE) eco-layout ECO_TREE=$(ECO_FIRST_TREE) ECO_SYNTH_DIR=$(ECO_FIRST_SYNTH) ECO_LAYOUT_DIR=$(ECO_FIRST_LAYOUT) \
+	  ECO_BASE_DIR=$(LAYOUT_DIR) ECO_OLD_NETLIST=$(SYNTH_NETLIST) ECO_PREFIX=eco_
 
 eco-layout-mend: eco-layout-first eco-tree
-	$(MAKE) eco-layout ECO_BASE_DIR=$(ECO_FIRST_LAYOUT) ECO_OLD_NETLIST=$(ECO_FIRST_SYNTH)/$(TOP).v ECO_PREFIX=eco2_
+	$(MAKE) eco-layout
 
 .PHONY: eco-signoff eco-frozen-current eco-reset-check eco-scan-enable eco-views eco-views-check
 eco-frozen-current: $(ECO_LAYOUT_DIR)/final.def
@@ -201,6 +209,6 @@ eco-signoff: eco-tree
 	  $(MAKE) $$target || status=1; \
 	done; \
 	$(MAKE) eco-views-check || status=1; \
-	signoff run $(ECO_CONFIG) -D tree=$(ECO_TREE) -D layout=$(ECO_LAYOUT_DIR) -D base=$(ECO_BASE_DIR) \
+	signoff run $(ECO_CONFIG) -D tree=$(ECO_TREE) -D layout=$(ECO_LAYOUT_DIR) -D base=$(LAYOUT_DIR) \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -421,11 +421,14 @@ proc scan_successors {net} {
 
 set removed_names {}
 set scan_removed 0
+
+# Their data logic goes first, for every removed register, since a held
+# register reads its own output and registers removed together may read each
+# other's (the mends remove two that hold one flag between them).
+set removed_insts {}
 foreach register [dict get $change registers_removed] {
   set inst [find_object Inst [dict get $register name]]
-  set name [$inst getName]
-
-  # Its own data logic goes first, since a held register reads its own output.
+  lappend removed_insts $inst
   set data {}
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -438,7 +441,10 @@ foreach register [dict get $change registers_removed] {
     $term disconnect
   }
   sweep $data
+}
 
+foreach inst $removed_insts {
+  set name [$inst getName]
   set output [[$inst findITerm QN] getNet]
   set scan_in [$inst findITerm SI]
   set dead {}
