@@ -180,7 +180,7 @@ eco-layout-mend: eco-layout-first eco-tree
 
 .PHONY: eco-signoff eco-frozen-current eco-reset-check eco-scan-enable eco-views eco-views-check
 eco-frozen-current: $(ECO_LAYOUT_DIR)/final.def
-	python3 scripts/eco_frozen.py \
+	python3 scripts/eco_frozen.py --start $(LAYOUT_DIR)/final.def \
 	  --changes $(ECO_FIRST_LAYOUT)/changes.json --removed $(ECO_FIRST_LAYOUT)/reports/eco_removed.txt \
 	  --changes $(ECO_LAYOUT_DIR)/changes.json --removed $(ECO_LAYOUT_DIR)/reports/eco_removed.txt \
 	  --output $(ECO_LAYOUT_DIR)/frozen.toml
