@@ -173,6 +173,19 @@ placer; utilization is that area over the core.
 |     | make signoff, current| func_slow   | +525.7 | 0     | +13.7  | (incr.)  |     |                |                          |
 |     | bench                | shift       | +3,346 | 0     | +13.7  |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 45a | ECO, mended patch on | func_fast   | +18.4  | 0     | +14.9  | 7,189    | 431 | 12,588 new     | release 1.1 mends        |
+|     | release 1.0, GR      |             |        |       |        |          |     | cells          |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 45b | ECO route trial,     | func_fast   | n/a    | n/a   | n/a    | 7,781    | 4185| 12,588 new     | release 1.1 mends        |
+|     | padding 2            |             |        |       |        |          |     | cells          |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 45c | ECO route trial,     | func_fast   | +18.5  | 0     | +15.0  | 7,759    | 1260| 12,588 new     | release 1.1 mends        |
+|     | padding 3, GR        |             |        |       |        |          |     | cells          |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 45  | two ECOs, the mends  | func_fast   | +28.8  | 0     | +12.6  | 1,616    | 0   | 30,480, 56.4%  | release 1.1 mends        |
+|     | on run 40's layout   | func_slow   | +510.7 | 0     | +12.6  | (incr.)  |     |                |                          |
+|     |                      | shift       | +3,348 | 0     | +12.6  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -198,6 +211,15 @@ to 39 are trials of the ECO's route stage on run 35's placement, and run
 43 on run 41's, none of them routed; their DRC column is the detailed
 route's count when it ended or was stopped. Run 42's trials stopped before
 the detailed route; its area column gives the range of their cell areas.
+
+Runs 45a to 45c carry release 1.1's mended patch into release 1.0's
+database as one ECO (record of release 1.1's mends): their overflow column is
+the incremental global route's before the congested box, and their DRC
+column the detailed route's count at its last round or when stopped; 45b's
+global-route timing was not kept. Run 45 lays the mends out as a second ECO
+on the first patch's layout, which the same call builds as run 40 did; its
+overflow is that of the second ECO's incremental global route, and its
+slacks are the flow's own after the repair stage.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run,
 written by the sign-off command itself (``make signoff
