@@ -110,3 +110,32 @@ of both ECOs are those of the first, less the two removed registers: 12,187
 removed cells and 270 added registers (``scripts/eco_frozen.py`` now keeps
 only removed cells that release 1.0's layout holds, since the second ECO
 also removes cells that the first one's repairs added).
+
+Run 45's sign-off
+~~~~~~~~~~~~~~~~~
+
+``make eco-signoff SIGNOFF_JOBS=8`` at commit ``3ad5783``, in a clone whose
+release 1.0 layout and sign-off (SIGNOFF PASS, 29 checks) ran at ``28a00b5``,
+took 84 minutes. The make-built final DEF is byte for byte the one of the
+stages run outside make, and ``make eco-frozen-current`` found the committed
+list current. Own checks: floorplan rules pass but utilization (56.4%);
+clk_core 305.1/70.2 ps at SS and 204.0/58.0 ps at FF, clk_up 204.1/11.6 ps,
+clk_core_out -6.3 and -5.4 ps; scan shift 16 of 16; four-state reset 16 of
+16; scan_en slew 283.1 ps at SS; views within 5.6 ps of flat timing.
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  bench        19 of 19 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  goals        7 of 8 items passed
+            fail nets_rerouted: 54339 (at most 26000)
+    FAIL  record       18 of 19 items passed
+            fail excepted_endpoints: 20510, recorded as 20512 (within 0.02)
+    SIGNOFF FAIL lyonnesse_deq_eco (not signed off): 28 passed; failed: record; open: goals
+
+The record's miss is the two removed registers; worst setup +36.7 ps and hold
++12.9 ps, power 83.8 mW at TT. Not run on this layout: the switching results
+and the picture.
