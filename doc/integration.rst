@@ -172,6 +172,11 @@ A link port that a node never uses (the head's ``up_`` port, the tail's
 held low. In shift, ``test_mode`` bypasses every synchronizer and each
 domain follows its reset pin.
 
+A core reset of release 1.1 may be of any width. In release 1.0
+``rst_core_n`` must stay low for at least three clk_slow cycles (6.1 ns),
+since a shorter reset on clk_fast leaves both gates of the clock mux open
+(specification, section Known limits).
+
 No order of release is required, because each reset alone is specified.
 The order changes only what software sees. After power-up,
 ``EVENTS.CORE_RESET`` is set only if the core reset outlasts the AHB reset
@@ -593,5 +598,6 @@ The README's status lists these as open:
   gives the reason for each.
 - The functional limits of the specification's section Known limits: in
   release 1.0 a Gram packet cut at the tail, an upstream core reset during
-  the Gram step, and a selected clock that stops; release 1.1 removes the
-  first two.
+  the Gram step, a core reset shorter than three clk_slow cycles on
+  clk_fast, and a selected clock that stops. Release 1.1 removes the first
+  three.

@@ -520,7 +520,12 @@ last 8 hclk cycles. Both flags read 0 during a core reset and for a few hclk
 cycles after it, so a request towards clk_fast in that time is refused.
 
 ``rst_core_n`` keeps clk_core running. The fast gate closes with the reset, so
-clk_core stays on, or moves to, clk_slow for as long as the reset lasts.
+clk_core stays on, or moves to, clk_slow for as long as the reset lasts. The
+fast side's synchronizer of the slow side's state resets to 0, and the fast
+gate opens only after the fast side has seen the slow gate open and then close
+on a switch. So after a core reset of any length clk_core runs from clk_slow
+and ``STATUS.CLK_SOURCE`` reads 0. In release 1.0 that synchronizer resets to
+1, which makes a short reset a known limit (section Known limits).
 ``test_mode`` also closes the fast gate and makes the slow side refuse every
 request. The slow gate's enable remains a flop output in shift, so the timer
 follows clk_slow through the slow cell.
@@ -1064,14 +1069,24 @@ Release 1.1 does not recover from this case:
 - A selected clock that stops. The mux decides in the running source's clock
   and cannot switch away from a stopped one. Only ``rst_core_n`` recovers.
 
-Release 1.0 has that limit too, and two more, which release 1.1 (section
-Chain recovery) removes:
+Release 1.0 has that limit too, and three more, which release 1.1 removes
+(sections Chain recovery and Clock mux and switching):
 
 - A Gram packet cut at the tail. The beats written back before the cut
   already hold sums, so the retried group adds the upstream group to them a
   second time.
 - An upstream core reset during the Gram step. Gram packets carry no group
   number, so the chain cannot realign its groups.
+- A core reset shorter than three clk_slow cycles (6.1 ns) while clk_core runs
+  from clk_fast. The fast side's synchronizer of the slow side's state resets
+  to 1, so after the reset the fast side takes the slow gate as seen open and
+  opens its own gate once the synchronizer shows the slow side still off. The
+  slow side has seen the fast gate closed during the reset and opens as well.
+  Both gates then stay open, clk_core is clk_fast OR clk_slow with low phases
+  down to a few ps, and ``STATUS.CLK_SOURCE`` reads 1, until a core reset of
+  at least three clk_slow cycles. From three clk_slow cycles on, the slow gate
+  has opened before the reset ends, so a release 1.0 node must have
+  ``rst_core_n`` held low at least that long.
 
 Each of the ten cases of these two limits passes on release 1.1's RTL and on
 the routed netlist of its ECO. On release 1.0 seven of them fail, and the
