@@ -52,7 +52,8 @@ ci-layout: layout layout-check layout-check-fails layout-modes scan-shift scan-s
 # SIGN-OFF
 # Rebuilds the design from the checkout to GDS, runs the project's own checks
 # on the routed layout, writes and checks the hand-off views and runs the
-# sign-off command, for release 1.0 and then for the release 1.1 ECO on it.
+# sign-off command, for release 1.0 and then for the release 1.1 ECO on it,
+# and writes the ECO's switching results and layout picture into doc/.
 # Every part runs, and the target fails if any of them fails.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
@@ -66,6 +67,8 @@ signoff: layout-gds
 	$(MAKE) -j3 views-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-switching || status=1; \
+	$(MAKE) eco-picture || status=1; \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -194,7 +197,7 @@ eco-scan-enable:
 	$(MAKE) scan-enable-report LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
 # The run of the run records that the committed ECO stages repeat.
-ECO_RUN := run 45, release 1.1 ECO
+ECO_RUN := run 46, release 1.1 ECO
 
 eco-views:
 	$(MAKE) views LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_RUN="$(ECO_RUN)" $(ECO_KEEP_FINAL)
