@@ -348,8 +348,8 @@ about 16 s after a build of about 4 minutes.
 +------------------------------------+------------------------------------------------------+
 | ``switch``                         | as above                                             |
 +------------------------------------+------------------------------------------------------+
-| ``switch,overlapping_resets``      | a single node between slots in fast mode gets        |
-|                                    | ``rst_core_n`` and ``rst_ahb_n`` in 17 patterns      |
+| ``switch,overlapping_resets,``     | a single node between slots in fast mode gets        |
+| ``short_core_reset``               | ``rst_core_n`` and ``rst_ahb_n`` in 17 patterns      |
 |                                    | timed in hclk cycles: the core reset from cycle 2 to |
 |                                    | 6 with the AHB reset from 4 to 12, the core reset    |
 |                                    | starting 2 to 14 cycles before the AHB reset's       |
@@ -357,6 +357,17 @@ about 16 s after a build of about 4 minutes.
 |                                    | close successions without overlap. The next slot,    |
 |                                    | offered at once, must have its slot mark taken       |
 |                                    | within 1 us and run exactly with no COMMIT written   |
++------------------------------------+------------------------------------------------------+
+| the same run, test                 | a single idle node on clk_fast gets 16 pulses of     |
+| ``short_core_reset``               | ``rst_core_n``, each at a random phase and 0.2 ns to |
+|                                    | just under two clk_slow cycles wide. The clock       |
+|                                    | monitor stays armed, so every clk_core_out phase     |
+|                                    | during and after each pulse is judged. From 40       |
+|                                    | clk_slow cycles after the release, every edge for 20 |
+|                                    | hclk cycles must come from clk_slow and CLK_SOURCE   |
+|                                    | must read 0. The node then switches back to          |
+|                                    | clk_fast, which must end within 6 clk_slow cycles    |
+|                                    | with SWITCH_DONE and CLK_SOURCE 1                    |
 +------------------------------------+------------------------------------------------------+
 | ``resets,own_resets,``             | each reset of the node alone in mid-traffic, with an |
 | ``own_reset_solve,``               | access in the first cycle after it: ``rst_up_n`` and |
@@ -449,6 +460,27 @@ simulation, against 15.0 s before. The register unit bench (in the RTL
 patch) holds every overlap and close succession of the two resets to a
 reload of the committed copy; on the RTL before the mend, with the port name
 changed back, it fails with 63 errors.
+
+``short_core_reset`` holds the clock mux to the specification's rule that
+clk_core stays on, or moves to, clk_slow for as long as a core reset lasts,
+for a pulse of any width, since ``rst_core_n`` has no minimum low time. On
+the patched RTL before the mend of the mux (``eco/rtl.patch`` of commit
+``3672439``) the run that holds it fails at this test alone, and so does the
+test alone with ``+seed=2`` to ``+seed=12``. Of the 192 pulses of these
+twelve runs, 115 started with clk_core on clk_fast alone, and 82 of those
+left both gates of the mux open. clk_core_out was then clk_fast OR clk_slow,
+with a shortest low phase of 1 to 13 ps a pulse and 40 to 42 edges in the
+watch that were not from clk_slow, and STATUS read 0x3D (CLK_SOURCE 1).
+Every pulse under 2.1 ns failed, 19 of 33 from 2.1 to 3 ns, 3 of 14 from 3
+to 3.5 ns and none of the 8 from 3.5 ns up (the longest failing pulse was
+3.486 ns). With CLK_SOURCE at 1 the switch back names the running source and
+makes no request, so the next pulse starts with both gates open. Each of
+those 77 pulses brought clk_core back to clk_slow, 11 of them after a low
+phase of 69 to 493 ps while the reset was asserted. Every run had 7 to 9
+failing pulses of 16 and 608 to 956 failed checks (734 at seed 1). With the
+mend all 192 pulses pass, every phase is 500 ps or more, and the switch back
+takes 1.02 to 4.42 clk_slow cycles. The bench's twelve runs with the test
+pass (19 of 19) in 19.4 s of simulation.
 
 Every run that is not meant to reach the wait limit ends with EVENTS bit 8
 clear. A comma list runs every test from its own reset, also after a failure,
