@@ -337,7 +337,7 @@ check of the runs above, in release 1.1 formats: slot numbers run on, modulo
 16, across cases and copies, and inverses are offered by slot and group. The
 ``resets`` run also accepts a marked tone beat as either the sum or the local
 partial alone, and an unmarked one only as the sum. Its twelve runs take
-about 16 s after a build of about 4 minutes.
+about 19 s of simulation after a build of 5 to 6 minutes.
 
 +------------------------------------+------------------------------------------------------+
 | run                                | adds for release 1.1                                 |
@@ -455,8 +455,7 @@ behaviours (``eco/rtl.patch`` of commit ``28a00b5``) the four runs that hold
   the data step``.
 
 With the mend the four tests pass (slot mark taken 20 to 40 ns after the
-resets), and the bench's twelve runs pass (19 of 19) in 19.0 s of
-simulation, against 15.0 s before. The register unit bench (in the RTL
+resets), and so do the bench's twelve runs (19 of 19). The register unit bench (in the RTL
 patch) holds every overlap and close succession of the two resets to a
 reload of the committed copy; on the RTL before the mend, with the port name
 changed back, it fails with 63 errors.
