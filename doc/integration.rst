@@ -538,7 +538,7 @@ Release 1.1
 -----------
 
 Release 1.1 is an ECO of this block on release 1.0's routed database (run
-40, README section Release 1.1, which gives its sign-off state). Its views
+46, README section Release 1.1, which gives its sign-off state). Its views
 come from ``make eco-views`` into ``build/eco/layout/views/``, in the same
 set and form as release 1.0's and stamped with commit, layout and run; the
 view check passes on them. Pins, outline, pin order and the macros' places

@@ -186,6 +186,14 @@ placer; utilization is that area over the core.
 |     | on run 40's layout   | func_slow   | +510.7 | 0     | +12.6  | (incr.)  |     |                |                          |
 |     |                      | shift       | +3,348 | 0     | +12.6  |          |     |                |                          |
 +-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 46a | mux mend in the      | func_fast   | +28.8  | 0     | +12.6  | 3,410    | 0   | 30,490, 56.4%  | release 1.1 mux mend     |
+|     | second ECO, in run   | func_slow   | +522.4 | 0     | +12.6  | (incr.)  |     |                |                          |
+|     | 45's clone           | shift       | +3,348 | 0     | +12.6  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
+| 46  | make signoff from a  | func_fast   | +28.8  | 0     | +12.6  | 3,410    | 0   | 30,490, 56.4%  | release 1.1 mux mend     |
+|     | clean clone, both    | func_slow   | +522.4 | 0     | +12.6  | (incr.)  |     |                |                          |
+|     | releases             | shift       | +3,348 | 0     | +12.6  |          |     |                |                          |
++-----+----------------------+-------------+--------+-------+--------+----------+-----+----------------+--------------------------+
 
 Run 5's worst setup slacks are +35 ps (func_fast), +598 ps (func_slow) and
 +3,667 ps (shift). From run 6 on, the slacks are the flow's own, on its
@@ -219,7 +227,10 @@ column the detailed route's count at its last round or when stopped; 45b's
 global-route timing was not kept. Run 45 lays the mends out as a second ECO
 on the first patch's layout, which the same call builds as run 40 did; its
 overflow is that of the second ECO's incremental global route, and its
-slacks are the flow's own after the repair stage.
+slacks are the flow's own after the repair stage. Runs 46a and 46 carry the
+clock mux mend in the same second ECO (record of the clock mux mend), with
+the columns as for run 45; run 46 is one call of ``make signoff`` and its
+layout is run 46a's, byte for byte.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run,
 written by the sign-off command itself (``make signoff
